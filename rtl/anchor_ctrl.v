@@ -22,10 +22,11 @@ module anchor_ctrl #(
     input             fp_load,
     input             fp_busy,
     input             fp_done,
-    // Anchors four apart never overlap within the latency budget, so two tag bits suffice
-    /* verilator lint_off UNUSEDSIGNAL */
-    input      [2:0]  done_tag,
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Four copies of the done flag and of the tag's low bits, one for each nibble of
+    // the latency. Anchors four apart never overlap within the latency budget, so two
+    // tag bits suffice.
+    input      [3:0]  fp_done_copy,
+    input      [7:0]  done_tag,
 
     output reg [15:0] cycle_count,
     output reg        rb_valid,
@@ -186,11 +187,21 @@ module anchor_ctrl #(
         end
     end
 
-    always @(posedge clk) begin
-        if (fp_done) begin
-            anchor_lat <= cycle_count - beat31_cycle[16*done_tag[1:0] +: 16];
+    // Each nibble has its own copy of the done flag and tag, because the tag steers a
+    // 16-bit select and the flag every bit's enable
+    genvar nibble;
+    generate
+        for (nibble = 0; nibble < 4; nibble = nibble + 1) begin : gen_lat_nibble
+            wire [15:0] stamp_cycle = beat31_cycle[16*done_tag[2*nibble +: 2] +: 16];
+            wire [15:0] latency = cycle_count - stamp_cycle;
+
+            always @(posedge clk) begin
+                if (fp_done_copy[nibble]) begin
+                    anchor_lat[4*nibble +: 4] <= latency[4*nibble +: 4];
+                end
+            end
         end
-    end
+    endgenerate
 
     // Array start
     assign gj_start = gram_valid;

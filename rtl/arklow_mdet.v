@@ -91,7 +91,8 @@ module arklow_mdet #(
     // Filter product to banks
     wire           fp_busy;
     wire           fp_done;
-    wire [2:0]     fp_done_tag;
+    wire [3:0]     fp_done_copy;
+    wire [7:0]     fp_done_tag;
     wire           fbank_wen;
     wire           fbank_parity;
     wire           fbank_e_wen;
@@ -321,6 +322,7 @@ module arklow_mdet #(
         .fbank_wdata(fbank_wdata),
         .busy(fp_busy),
         .done(fp_done),
+        .done_copy(fp_done_copy),
         .done_tag(fp_done_tag)
     );
 
@@ -341,6 +343,7 @@ module arklow_mdet #(
         .fp_load(gj_done),
         .fp_busy(fp_busy),
         .fp_done(fp_done),
+        .fp_done_copy(fp_done_copy),
         .done_tag(fp_done_tag),
         .cycle_count(cycle_count),
         .rb_valid(rb_valid),

@@ -23,7 +23,8 @@ module filter_product (
     output [5:0]   fbank_waddr,
     output [127:0] fbank_wdata,
     output         done,
-    output [2:0]   done_tag,
+    output [3:0]   done_copy,
+    output [7:0]   done_tag,
     output         busy
 );
 
@@ -94,7 +95,8 @@ module filter_product (
     reg [31:0]               row_exp;
     reg [63:0]               sinr_copy;
     reg [2:0]                tag;
-    reg [2:0]                tag_out;
+    reg [7:0]                tag_out;
+    reg [3:0]                done_copy_flag;
     reg                      parity_out;
 
     wire rotate;
@@ -193,13 +195,19 @@ module filter_product (
     end
 
     // The tag again for the done_tag port and the parity for the bank selects, which
-    // fan out in the anchor control and the top level
-    (* keep *)
-    always @(posedge gclk) begin
-        if (load) begin
-            tag_out <= v_tag;
+    // fan out in the anchor control and the top level. The anchor control takes
+    // four copies of the tag's low bits, one for each nibble of its latency.
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_tag_copy
+            (* keep *)
+            always @(posedge gclk) begin
+                if (load) begin
+                    tag_out[2*copy +: 2] <= v_tag[1:0];
+                end
+            end
         end
-    end
+    endgenerate
 
     (* keep *)
     always @(posedge gclk) begin
@@ -614,6 +622,20 @@ module filter_product (
         end
     end
 
+    // Copies of the done flag for the anchor latency's nibbles
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_done_copy
+            (* keep *)
+            always @(posedge gclk) begin
+                if (rst | load) begin
+                    done_copy_flag[copy] <= 1'b0;
+                end else begin
+                    done_copy_flag[copy] <= word_full & (write_antenna == 4'd15);
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge gclk) begin
         if (rst) begin
             busy_flag <= 1'b0;
@@ -629,6 +651,7 @@ module filter_product (
     assign fbank_waddr = write_address;
     assign fbank_wdata = fp_s3_word;
     assign done = done_flag;
+    assign done_copy = done_copy_flag;
     assign done_tag = tag_out;
     assign busy = busy_flag;
 

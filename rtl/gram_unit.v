@@ -116,14 +116,13 @@ module gram_unit (
 
     wire [95:0] row_data = {est_data, even_data};
 
+    // The operands are read only in the swap cycle right after a load, since loads
+    // come on odd beats alone, so they simply hold between loads.
     always @(posedge gclk) begin
         for (int k = 0; k < 4; k = k + 1) begin
             if (row_load) begin
                 operand_x[k] <= row_data[24*k +: 12];
                 operand_y[k] <= row_data[24*k+12 +: 12];
-            end else begin
-                operand_x[k] <= operand_y[k];
-                operand_y[k] <= operand_x[k];
             end
         end
     end

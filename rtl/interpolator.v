@@ -72,12 +72,16 @@ module interpolator #(
     endfunction
 
     // Arithmetic right shift by 0 to 12, rounded half to even
-    function automatic [11:0] align(input [11:0] mantissa, input [3:0] shift);
+    // The rounding decision has its own copy of the shift, since each shift bit
+    // steers a whole row of the shifter.
+    function automatic [11:0] align(input [11:0] mantissa, input [3:0] shift, input [3:0] shift_round);
         reg [23:0] wide;
+        reg [23:0] wide_round;
         reg        round_up;
         begin
             wide = $signed({mantissa, 12'd0}) >>> shift;
-            round_up = wide[11] & ((|wide[10:0]) | wide[12]);
+            wide_round = $signed({mantissa, 12'd0}) >>> shift_round;
+            round_up = wide_round[11] & ((|wide_round[10:0]) | wide_round[12]);
             align = wide[23:12] + {11'd0, round_up};
         end
     endfunction
@@ -302,7 +306,7 @@ module interpolator #(
     (* keep *) reg [7:0]          interp_s1_exp;
     (* keep *) reg [LANES*24-1:0] interp_s1_larger;
     (* keep *) reg [LANES*24-1:0] interp_s1_smaller;
-    (* keep *) reg [LANES*8-1:0]  interp_s1_shift;
+    (* keep *) reg [LANES*16-1:0] interp_s1_shift;
     (* keep *) reg [15:0]         interp_s1_sinr0;
     (* keep *) reg [15:0]         interp_s1_sinr1;
 
@@ -325,10 +329,11 @@ module interpolator #(
         interp_s1_sinr1 <= word_parity[2] ? word_even[111:96] : word_odd[111:96];
     end
 
-    // The shift has a copy for each I or Q part, since each bit steers a whole
-    // aligner. Each copy is its own process, so synthesis keeps them apart.
+    // The shift has two copies for each I or Q part, one for the aligner and one for
+    // its rounding, since each bit steers a whole row. Each copy is its own process,
+    // so synthesis keeps them apart.
     generate
-        for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_shift_copy
+        for (part = 0; part < 4 * LANES; part = part + 1) begin : gen_shift_copy
             (* keep *)
             always @(posedge clk) begin
                 interp_s1_shift[4*part +: 4] <= shift;
@@ -355,7 +360,7 @@ module interpolator #(
 
     generate
         for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_align
-            assign aligned_next[12*part +: 12] = align(interp_s1_smaller[12*part +: 12], interp_s1_shift[4*part +: 4]);
+            assign aligned_next[12*part +: 12] = align(interp_s1_smaller[12*part +: 12], interp_s1_shift[8*part +: 4], interp_s1_shift[8*part+4 +: 4]);
         end
     endgenerate
 
@@ -367,6 +372,8 @@ module interpolator #(
     (* keep *) reg [7:0]          interp_s2_exp;
     (* keep *) reg [LANES*24-1:0] interp_s2_larger;
     (* keep *) reg [LANES*24-1:0] interp_s2_aligned;
+    (* keep *) reg [2*LANES-1:0]  interp_s2_larger_sign;
+    (* keep *) reg [2*LANES-1:0]  interp_s2_aligned_sign;
     (* keep *) reg [LANES*42-1:0] interp_s2_weight;
     (* keep *) reg [62:0]         interp_s2_weight_sinr;
     (* keep *) reg [15:0]         interp_s2_sinr_base;
@@ -388,6 +395,17 @@ module interpolator #(
         interp_s2_sinr_base <= interp_s1_sinr0;
         interp_s2_sinr_difference <= {1'b0, interp_s1_sinr1} - {1'b0, interp_s1_sinr0};
     end
+
+    // The sign bits again, for the sign extensions in stage 3
+    generate
+        for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_sign_copy
+            (* keep *)
+            always @(posedge clk) begin
+                interp_s2_larger_sign[part] <= interp_s1_larger[12*part+11];
+                interp_s2_aligned_sign[part] <= aligned_next[12*part+11];
+            end
+        end
+    endgenerate
 
     generate
         for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_weight_copy
@@ -413,8 +431,9 @@ module interpolator #(
 
     generate
         for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_coef
-            wire [12:0]  difference = {interp_s2_aligned[12*part+11], interp_s2_aligned[12*part +: 12]} - {interp_s2_larger[12*part+11], interp_s2_larger[12*part +: 12]};
-            wire [233:0] rows = coef_rows(interp_s2_larger[12*part +: 12], difference, interp_s2_weight[21*part +: 21]);
+            wire [12:0]  difference = {interp_s2_aligned_sign[part], interp_s2_aligned[12*part +: 12]} - {interp_s2_larger_sign[part], interp_s2_larger[12*part +: 12]};
+            wire [11:0]  base = {interp_s2_larger_sign[part], interp_s2_larger[12*part +: 11]};
+            wire [233:0] rows = coef_rows(base, difference, interp_s2_weight[21*part +: 21]);
             wire [51:0]  level1_a = compress26(rows[0 +: 26], rows[26 +: 26], rows[52 +: 26]);
             wire [51:0]  level1_b = compress26(rows[78 +: 26], rows[104 +: 26], rows[130 +: 26]);
             wire [51:0]  level1_c = compress26(rows[156 +: 26], rows[182 +: 26], rows[208 +: 26]);

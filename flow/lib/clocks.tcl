@@ -218,3 +218,60 @@ proc report_port_registers {clock inputs outputs} {
     puts [format "port registers of %s: %d, mean arrival %.1f ps, furthest %+.1f ps at %s" \
         $clock $count $mean $worst $worst_name]
 }
+
+# Port budgets count from the mean clock arrival of all registers, and sign-off holds
+# the registers on port paths near that mean. A port register that the tree clocks late
+# moves up to the net that drives its leaf buffer, and one clocked early gets a buffer
+# in series at its clock pin.
+proc align_port_registers {clock inputs outputs limit master rounds} {
+    set block [ord::get_db_block]
+    set names [port_registers $inputs $outputs]
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
+            set arrival [clock_arrival [get_full_name $pin]]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        set mean [expr {$sum / $count}]
+        set moved 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+            set iterm [$inst findITerm CLK]
+            set arrival [clock_arrival $name/CLK]
+            if {$arrival eq ""} continue
+            set offset [expr {$arrival - $mean}]
+            if {$offset > $limit} {
+                set driver ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                    puts [format "clock: %s is %+.1f ps from the mean, behind no buffer" $name $offset]
+                    continue
+                }
+                set parent [[$driver findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $parent
+                puts [format "clock: %s at %+.1f ps moves up to %s" $name $offset [$parent getName]]
+                incr moved
+            } elseif {$offset < -$limit} {
+                delay_clock_pin $iterm 1 $master
+                puts [format "clock: %s at %+.1f ps gets a buffer" $name $offset]
+                incr moved
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+}

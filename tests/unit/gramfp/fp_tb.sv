@@ -45,7 +45,8 @@ module fp_tb;
     wire [5:0]   fbank_waddr;
     wire [127:0] fbank_wdata;
     wire         done;
-    wire [2:0]   done_tag;
+    wire [3:0]   done_copy;
+    wire [7:0]   done_tag;
     wire         busy;
 
     filter_product u_fp (
@@ -65,6 +66,7 @@ module fp_tb;
         .fbank_waddr(fbank_waddr),
         .fbank_wdata(fbank_wdata),
         .done(done),
+        .done_copy(done_copy),
         .done_tag(done_tag),
         .busy(busy)
     );
@@ -124,6 +126,9 @@ module fp_tb;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        if (!rst && done_copy !== {4{done}}) begin
+            note($sformatf("done copies %b with done %b", done_copy, done));
+        end
         if (current >= 0) begin
             if (hmem_ren && hmem_raddr[5:4] != current_tag[1:0]) begin
                 note($sformatf("read of word %0d outside slot %0d", hmem_raddr, current_tag[1:0]));
@@ -151,8 +156,8 @@ module fp_tb;
                 if (!fbank_wen || writes != 16 || written != 16'hffff) begin
                     note($sformatf("done with %0d words written, wen %0d", writes, fbank_wen));
                 end
-                if (done_tag != current_tag) begin
-                    note($sformatf("done_tag %0d", done_tag));
+                if (done_tag != {4{current_tag[1:0]}}) begin
+                    note($sformatf("done_tag %0h", done_tag));
                 end
                 if (latency > MAX_LATENCY) begin
                     note($sformatf("done %0d cycles after load", latency));
