@@ -36,8 +36,8 @@ attach_macro_clocks $detached
 
 # Port registers near the mean arrival
 set port_register_limit 20.0
-align_port_registers core_clk {s_axis_*} {m_axis_*} $port_register_limit $clock_buffers 3
-align_port_registers ring_clk {ring_in_*} {ring_out_*} $port_register_limit $clock_buffers 3
+align_port_registers core_clk {s_axis_*} {m_axis_*} $port_register_limit
+align_port_registers ring_clk {ring_in_*} {ring_out_*} $port_register_limit
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.txt
 

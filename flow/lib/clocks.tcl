@@ -219,59 +219,67 @@ proc report_port_registers {clock inputs outputs} {
         $clock $count $mean $worst $worst_name]
 }
 
+# Mean latest arrival at the flop clock pins of one clock
+proc mean_clock_arrival_ps {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
+        set arrival [clock_arrival [get_full_name $pin]]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
 # Port budgets count from the mean clock arrival of all registers, and sign-off holds
-# the registers on port paths near that mean. A port register that the tree clocks late
-# moves up to the net that drives its leaf buffer, and one clocked early gets a buffer
-# in series at its clock pin.
-proc align_port_registers {clock inputs outputs limit master rounds} {
+# the registers on port paths near that mean. A port register that the tree clocks
+# late moves up to the net that drives its leaf buffer. The longer wire can make it
+# later still, so a move that does not help is undone.
+proc align_port_registers {clock inputs outputs limit} {
     set block [ord::get_db_block]
-    set names [port_registers $inputs $outputs]
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set sum 0.0
-        set count 0
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
-            set arrival [clock_arrival [get_full_name $pin]]
-            if {$arrival ne ""} {
-                set sum [expr {$sum + $arrival}]
-                incr count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival_ps $clock]
+    set moves {}
+    foreach name [port_registers $inputs $outputs] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        set arrival [clock_arrival $name/CLK]
+        if {$arrival eq "" || $arrival - $mean <= $limit} continue
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
             }
         }
-        set mean [expr {$sum / $count}]
-        set moved 0
-        foreach name $names {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-            set iterm [$inst findITerm CLK]
-            set arrival [clock_arrival $name/CLK]
-            if {$arrival eq ""} continue
-            set offset [expr {$arrival - $mean}]
-            if {$offset > $limit} {
-                set driver ""
-                foreach other [[$iterm getNet] getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [$other getInst]
-                    }
-                }
-                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                    puts [format "clock: %s is %+.1f ps from the mean, behind no buffer" $name $offset]
-                    continue
-                }
-                set parent [[$driver findITerm A] getNet]
-                $iterm disconnect
-                $iterm connect $parent
-                puts [format "clock: %s at %+.1f ps moves up to %s" $name $offset [$parent getName]]
-                incr moved
-            } elseif {$offset < -$limit} {
-                delay_clock_pin $iterm 1 $master
-                puts [format "clock: %s at %+.1f ps gets a buffer" $name $offset]
-                incr moved
-            }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts [format "clock: %s at %+.1f ps is behind no buffer" $name [expr {$arrival - $mean}]]
+            continue
         }
-        if {!$moved} {
-            break
+        $iterm disconnect
+        $iterm connect [[$driver findITerm A] getNet]
+        lappend moves [list $name $iterm $net [expr {$arrival - $mean}]]
+    }
+    if {![llength $moves]} {
+        return
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival_ps $clock]
+    foreach move $moves {
+        lassign $move name iterm net before
+        set after [expr {[clock_arrival $name/CLK] - $mean}]
+        if {abs($after) < abs($before)} {
+            puts [format "clock: %s moved up, %+.1f ps to %+.1f ps" $name $before $after]
+        } else {
+            $iterm disconnect
+            $iterm connect $net
+            puts [format "clock: %s stays, %+.1f ps moved up would be %+.1f ps" $name $before $after]
         }
     }
 }
