@@ -10,7 +10,7 @@ VIEWS := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v \
     $(BUILD_DIR)/$(DESIGN)_SS.lib $(BUILD_DIR)/$(DESIGN)_FF.lib
 export PLACED
 
-.PHONY: scan cts global-route route eco finish views scan-flush scan-flush-broken own-checks signoff
+.PHONY: scan cts global-route route eco finish views scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
 
 scan: $(BUILD_DIR)/scanned.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -101,10 +101,22 @@ scan-flush: $(BUILD_DIR)/final.v
 scan-flush-broken: $(BUILD_DIR)/final.v
 	sh tests/scan/broken.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_flush_broken
 
-# The project's own checks on the final database, with its extracted parasitics
-own-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
-	$(MAKE) -k check-stages check-fanout check-vt check-vt-bad CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef
+# The project's own checks on the final database, with its extracted parasitics. Each
+# is a target of its own, so that with -k every one runs and any miss fails the whole.
+ROUTED_CHECKS := routed-stages routed-fanout routed-vt routed-vt-bad routed-floorplan reset-x reset-x-bad
+
+own-checks: $(ROUTED_CHECKS)
+
+routed-stages routed-fanout routed-vt routed-vt-bad: routed-%: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	$(MAKE) check-$* CHECK_DB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef
+
+routed-floorplan: $(BUILD_DIR)/final.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan_final.log
+
+reset-x:
 	sh tests/reset_x/run.sh rtl $(BUILD_DIR)/reset_x
+
+reset-x-bad:
 	sh tests/reset_x/bad_input.sh $(BUILD_DIR)/reset_x_bad
 
 # The whole sign-off run is recorded, and runs even when an own check has failed

@@ -110,6 +110,7 @@ foreach {name fraction} $target_regions {
 set used 0.0
 set region_used [dict map {name box} $regions {expr 0.0}]
 foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
     set box [inst_box $inst]
     set used [expr {$used + [overlap $box [list $core_x0 $core_y0 $core_x1 $core_y1]]}]
     dict for {name region} $regions {

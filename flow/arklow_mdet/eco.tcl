@@ -82,7 +82,12 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+
+# A detailed route of the whole block takes about half an hour even for a few nets,
+# so a round with nothing to change skips it.
+if {[llength $changed]} {
+    detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+}
 global_connect
 
 write_stage $output
