@@ -187,13 +187,15 @@ module anchor_ctrl #(
         end
     end
 
-    // Each nibble has its own copy of the done flag and tag, because the tag steers a
-    // 16-bit select and the flag every bit's enable
+    // Each nibble of the stamp select and of the latency's enable has its own copy of
+    // the tag and the done flag, because each bit would otherwise steer all sixteen
+    wire [15:0] stamp_cycle;
+    wire [15:0] latency = cycle_count - stamp_cycle;
+
     genvar nibble;
     generate
         for (nibble = 0; nibble < 4; nibble = nibble + 1) begin : gen_lat_nibble
-            wire [15:0] stamp_cycle = beat31_cycle[16*done_tag[2*nibble +: 2] +: 16];
-            wire [15:0] latency = cycle_count - stamp_cycle;
+            assign stamp_cycle[4*nibble +: 4] = beat31_cycle[16*done_tag[2*nibble +: 2] + 4*nibble +: 4];
 
             always @(posedge clk) begin
                 if (fp_done_copy[nibble]) begin

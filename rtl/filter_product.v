@@ -196,15 +196,15 @@ module filter_product (
 
     // The tag again for the done_tag port and the parity for the bank selects, which
     // fan out in the anchor control and the top level. The anchor control takes
-    // four copies of the tag's low bits, one for each nibble of its latency.
+    // four copies of the tag's low bits, one for each nibble of its latency. They
+    // follow the tag register a cycle later, long before done, so that the load
+    // strobe does not fan out to them.
     genvar copy;
     generate
         for (copy = 0; copy < 4; copy = copy + 1) begin : gen_tag_copy
             (* keep *)
             always @(posedge gclk) begin
-                if (load) begin
-                    tag_out[2*copy +: 2] <= v_tag[1:0];
-                end
+                tag_out[2*copy +: 2] <= tag[1:0];
             end
         end
     endgenerate

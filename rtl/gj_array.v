@@ -605,7 +605,7 @@ module gj_array (
 
     reg [16:0] gj_s8_q;
     reg [16:0] gj_s8_q_copy;
-    reg [79:0] gj_s8_seed_index;
+    reg [143:0] gj_s8_seed_index;
     reg [4:0]  gj_s8_leading;
     reg [9:0]  gj_s8_base;
     reg        gj_s8_floored;
@@ -636,7 +636,7 @@ module gj_array (
     end
 
     generate
-        for (copy = 0; copy < 10; copy = copy + 1) begin : gen_seed_index
+        for (copy = 0; copy < 18; copy = copy + 1) begin : gen_seed_index
             (* keep *)
             always @(posedge gclk) begin
                 gj_s8_seed_index[8*copy +: 8] <= floored8 ? 8'd0 : normalized8[15:8];

@@ -3,7 +3,7 @@ module gj_recip (
     input         clk,
     input  [16:0] q,
     input  [16:0] q_copy,
-    input  [79:0] seed_index,
+    input  [143:0] seed_index,
     output [16:0] r
 );
 
@@ -282,18 +282,17 @@ module gj_recip (
         end
     endfunction
 
-    // Each seed bit has its own copy of the index. Bit 0 is the least regular, so its
-    // table is split by the index's top bit, each half with a copy of its own.
+    // Each seed bit's table is split by the index's top bit, and each half has its
+    // own copy of the index, so that no index bit steers a whole table.
     wire [8:0] seed;
-    wire [7:0] index_low = seed_index[0 +: 8];
-    wire [7:0] index_high = seed_index[72 +: 8];
-
-    assign seed[0] = (~index_low[7] & seed_bit({1'b0, index_low[6:0]}, 4'd0)) | (index_high[7] & seed_bit({1'b1, index_high[6:0]}, 4'd0));
 
     genvar position;
     generate
-        for (position = 1; position < 9; position = position + 1) begin : gen_seed
-            assign seed[position] = seed_bit(seed_index[8*position +: 8], 4'(position));
+        for (position = 0; position < 9; position = position + 1) begin : gen_seed
+            wire [7:0] index_low = seed_index[16*position +: 8];
+            wire [7:0] index_high = seed_index[16*position+8 +: 8];
+
+            assign seed[position] = (~index_low[7] & seed_bit({1'b0, index_low[6:0]}, 4'(position))) | (index_high[7] & seed_bit({1'b1, index_high[6:0]}, 4'(position)));
         end
     endgenerate
 

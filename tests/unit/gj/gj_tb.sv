@@ -47,7 +47,7 @@ module gj_tb;
         .clk(clk),
         .q(q),
         .q_copy(q),
-        .seed_index({10{q[15:8]}}),
+        .seed_index({18{q[15:8]}}),
         .r(r)
     );
 
