@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+    repair_design -max_utilization 72
     set_repair_cells 1
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
     limit_fast_cells 0.35
