@@ -10,7 +10,7 @@ VIEWS := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v \
     $(BUILD_DIR)/$(DESIGN)_SS.lib $(BUILD_DIR)/$(DESIGN)_FF.lib
 export PLACED
 
-.PHONY: scan cts global-route route eco finish views scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
+.PHONY: power-sources scan cts global-route route eco finish views scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
 
 scan: $(BUILD_DIR)/scanned.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -118,6 +118,12 @@ reset-x:
 
 reset-x-bad:
 	sh tests/reset_x/bad_input.sh $(BUILD_DIR)/reset_x_bad
+
+# Supply feed points for sign-off's IR-drop check, from the power grid. The output
+# replaces the [power.sources] table at the end of the sign-off configuration.
+power-sources: $(BUILD_DIR)/pdn.odb
+	SOURCES_ODB=$< $(OPENROAD) scripts/bump_sources.tcl 2>&1 | sed -n '/^\[power.sources\]/,$$p' > $(BUILD_DIR)/power_sources.toml
+	cat $(BUILD_DIR)/power_sources.toml
 
 # The whole sign-off run is recorded, and runs even when an own check has failed
 signoff: views
