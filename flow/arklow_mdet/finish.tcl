@@ -36,6 +36,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/final.png
 
 # Abstract
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
