@@ -281,10 +281,14 @@ first sample read of subcarrier ``d``           39 (23) before its
 output offset after the last sample beat        1,792 (896)                                   1,856 (928)
 ==============================================  ======================  ====================  ===================
 
+These latencies are final since RTL freeze (commit ``b87f0a5``). The anchor
+latency of 250 cycles and the output offset of 1,792 cycles at two lanes hold for
+every later RTL change, which may move logic between the registers of a unit but
+never adds or removes a stage.
+
 The array and the filter product each finish an anchor well inside one RB
-period, so every anchor has the same latency, and a stage added to either
-during closure delays every anchor alike without piling up over an allocation.
-At two lanes both units spend most of each RB behind a closed clock gate.
+period, so every anchor has the same latency. At two lanes both units spend most
+of each RB behind a closed clock gate.
 
 The Gauss-Jordan array runs a fixed schedule of 19-cycle iterations. The first
 normalizes the input and each of the next four runs one pivot, and the last
