@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # Register-file clocks
 # The tree builder would give the ten register files a tree of their own, clocked well
 # ahead of the flops around them. Their clock pins are taken off before the tree is
-# built and hung on its leaves after.
+# built, and each gets a buffer of its own on the register tree after.
 set detached [detach_macro_clocks]
 puts "clock: [llength $detached] register-file clock pins detached"
 
@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 # gated trees against the free-running one only roughly. A gate whose registers are
 # clocked ahead of the free-running ones gets buffers in series at its clock pin.
 balance_clock_gates core_clk $clock_buffers 3
-attach_macro_clocks $detached
+attach_macro_clocks $detached $clock_buffers
 
 # Port registers near the mean arrival
 set port_register_limit 20.0

@@ -53,36 +53,62 @@ proc leaf_nets {} {
     return $leaves
 }
 
-# Each register-file clock pin joins the nearest leaf net grown from its own clock net,
-# so that it is clocked with the registers around it rather than ahead of them on a tree
-# of its own.
-proc attach_macro_clocks {detached} {
+# Each register file gets a clock buffer of its own beside its clock pins, fed from
+# the net that drives the nearest leaf buffer of its own clock, so that it is clocked
+# with the registers around it rather than ahead of them on a tree of its own. Hung
+# on a leaf net instead, its two pins tripled that leaf's load and made every
+# register on it 80 ps late.
+proc attach_macro_clocks {detached master} {
+    set block [ord::get_db_block]
     set leaves [leaf_nets]
+    set by_inst {}
     foreach pair $detached {
         lassign $pair iterm root
-        set name [$root getName]
-        if {![dict exists $leaves $name]} {
-            $iterm connect $root
-            puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on $name, which has no tree"
+        dict lappend by_inst [[$iterm getInst] getName] $pair
+    }
+    dict for {name pairs} $by_inst {
+        set root [lindex $pairs 0 1]
+        set root_name [$root getName]
+        if {![dict exists $leaves $root_name]} {
+            foreach pair $pairs {
+                [lindex $pair 0] connect $root
+            }
+            puts "clock: $name stays on $root_name, which has no tree"
             continue
         }
-        set box [$iterm getBBox]
-        set px [expr {([$box xMin] + [$box xMax]) / 2}]
-        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set px 0
+        set py 0
+        foreach pair $pairs {
+            set box [[lindex $pair 0] getBBox]
+            incr px [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr py [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set px [expr {$px / [llength $pairs]}]
+        set py [expr {$py / [llength $pairs]}]
         set best ""
         set best_distance Inf
-        foreach leaf [dict get $leaves $name] {
+        foreach leaf [dict get $leaves $root_name] {
             lassign $leaf net buffer
             lassign [inst_centre $buffer] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < $best_distance} {
-                set best $net
+                set best $buffer
                 set best_distance $distance
             }
         }
-        $iterm connect $best
-        puts [format "clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+        set parent [[$best findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        foreach pair $pairs {
+            [lindex $pair 0] connect $net
+        }
+        puts [format "clock: %s on its own buffer from %s, %.1f um from the leaf buffer" \
+            $name [$parent getName] [microns $best_distance]]
     }
 }
 
