@@ -33,11 +33,6 @@ set_propagated_clock [all_clocks]
 # clocked ahead of the free-running ones gets buffers in series at its clock pin.
 balance_clock_gates core_clk $clock_buffers 3
 attach_macro_clocks $detached $clock_buffers
-
-# Port registers near the mean arrival
-set port_register_limit 20.0
-align_port_registers core_clk {s_axis_*} {m_axis_*} $port_register_limit
-align_port_registers ring_clk {ring_in_*} {ring_out_*} $port_register_limit
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.txt
 

@@ -54,10 +54,11 @@ proc leaf_nets {} {
 }
 
 # Each register file gets a clock buffer of its own beside its clock pins, fed from
-# the net that drives the nearest leaf buffer of its own clock, so that it is clocked
-# with the registers around it rather than ahead of them on a tree of its own. Hung
-# on a leaf net instead, its two pins tripled that leaf's load and made every
-# register on it 80 ps late.
+# the nearest leaf net of its own clock, so that it is clocked a buffer after the
+# registers around it rather than ahead of them on a tree of its own. Hung on the
+# leaf net itself, its two pins tripled that leaf's load and made every register on
+# it 80 ps late. Fed from the leaf's parent net, the buffers lengthened that net's
+# wire, which slowed every leaf below it by as much.
 proc attach_macro_clocks {detached master} {
     set block [ord::get_db_block]
     set leaves [leaf_nets]
@@ -92,11 +93,11 @@ proc attach_macro_clocks {detached master} {
             lassign [inst_centre $buffer] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < $best_distance} {
-                set best $buffer
+                set best $net
                 set best_distance $distance
             }
         }
-        set parent [[$best findITerm A] getNet]
+        set parent $best
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
         set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
@@ -243,69 +244,4 @@ proc report_port_registers {clock inputs outputs} {
     }
     puts [format "port registers of %s: %d, mean arrival %.1f ps, furthest %+.1f ps at %s" \
         $clock $count $mean $worst $worst_name]
-}
-
-# Mean latest arrival at the flop clock pins of one clock
-proc mean_clock_arrival_ps {clock} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
-        set arrival [clock_arrival [get_full_name $pin]]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-
-# Port budgets count from the mean clock arrival of all registers, and sign-off holds
-# the registers on port paths near that mean. A port register that the tree clocks
-# late moves up to the net that drives its leaf buffer. The longer wire can make it
-# later still, so a move that does not help is undone.
-proc align_port_registers {clock inputs outputs limit} {
-    set block [ord::get_db_block]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set mean [mean_clock_arrival_ps $clock]
-    set moves {}
-    foreach name [port_registers $inputs $outputs] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-        set iterm [$inst findITerm CLK]
-        set arrival [clock_arrival $name/CLK]
-        if {$arrival eq "" || $arrival - $mean <= $limit} continue
-        set net [$iterm getNet]
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            puts [format "clock: %s at %+.1f ps is behind no buffer" $name [expr {$arrival - $mean}]]
-            continue
-        }
-        $iterm disconnect
-        $iterm connect [[$driver findITerm A] getNet]
-        lappend moves [list $name $iterm $net [expr {$arrival - $mean}]]
-    }
-    if {![llength $moves]} {
-        return
-    }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set mean [mean_clock_arrival_ps $clock]
-    foreach move $moves {
-        lassign $move name iterm net before
-        set after [expr {[clock_arrival $name/CLK] - $mean}]
-        if {abs($after) < abs($before)} {
-            puts [format "clock: %s moved up, %+.1f ps to %+.1f ps" $name $before $after]
-        } else {
-            $iterm disconnect
-            $iterm connect $net
-            puts [format "clock: %s stays, %+.1f ps moved up would be %+.1f ps" $name $before $after]
-        }
-    }
 }
