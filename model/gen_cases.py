@@ -2,6 +2,8 @@
 """Writes tests/cases/*.stim.hex and *.expect.hex from fixed seeds."""
 
 import argparse
+import contextlib
+import functools
 import math
 import os
 import random
@@ -273,12 +275,154 @@ def reciprocal_inputs(h):
     return inputs
 
 
-def seed_channel(rng, index):
-    """A random channel whose anchor reads seed entry index for a pivot or a SINR."""
-    while True:
-        h = estimate(rng, random_channel(rng, rng.uniform(3.0, 9.0)).at(0))
-        if any((q >> 8) & 255 == index for q in reciprocal_inputs(h)):
+SEED_BITS = 9
+
+
+@contextlib.contextmanager
+def altered_seed(index, value):
+    """numerics.SEED[index] reads value inside the block."""
+    kept = numerics.SEED[index]
+    numerics.SEED[index] = value
+    try:
+        yield
+    finally:
+        numerics.SEED[index] = kept
+
+
+def seed_index(q):
+    return (q >> 8) & 255
+
+
+@functools.lru_cache(maxsize=None)
+def flip_steps(index):
+    """For each mantissa of entry index, how far inverting each seed bit moves its reciprocal."""
+    base = (1 << 16) + 256 * index
+    reference = [numerics.recip(base + offset) for offset in range(256)]
+    steps = [[0] * SEED_BITS for _ in range(256)]
+    for bit in range(SEED_BITS):
+        with altered_seed(index, numerics.SEED[index] ^ (1 << bit)):
+            for offset in range(256):
+                steps[offset][bit] = abs(numerics.recip(base + offset) - reference[offset])
+    return steps
+
+
+def held_beats(h, y):
+    """Output beats of an RB that holds its own anchor."""
+    result = numerics.anchor(h)
+    return [numerics.output_beat(numerics.equalize(result["wm"], result["ew"], samples), result["sinr"])
+            for samples in y]
+
+
+def exposed_flips(rb, wanted):
+    """The (entry, bit) pairs of wanted whose inversion changes the beats of a held RB."""
+    candidates = set()
+    for q in reciprocal_inputs(rb.h):
+        steps = flip_steps(seed_index(q))[q & 255]
+        candidates |= {(seed_index(q), bit) for bit in range(SEED_BITS) if steps[bit]}
+    reference = held_beats(rb.h, rb.y)
+    exposed = set()
+    for index, bit in sorted(candidates & wanted):
+        with altered_seed(index, numerics.SEED[index] ^ (1 << bit)):
+            if held_beats(rb.h, rb.y) != reference:
+                exposed.add((index, bit))
+    return exposed
+
+
+def scale_column(h, column, factor):
+    return [[code(complex(*entry) * factor) if layer == column else entry for layer, entry in enumerate(row)]
+            for row in h]
+
+
+def octave_distance(target, q):
+    """log2(target / q) folded into [-0.5, 0.5), since a pivot's mantissa is normalized."""
+    distance = math.log2(target / q)
+    return distance - round(distance)
+
+
+def aim_pivot(rng, h, column, index, bits):
+    """Moves pivot number column to a mantissa of seed entry index.
+
+    Scaling column k scales pivot k by the square of the factor and leaves the
+    earlier pivots alone. Rounding the scaled column moves the pivot by several
+    entries, so we finish by stepping the column's smallest parts by one code.
+    The mantissa must be one on which inverting any of bits moves the reciprocal.
+    """
+    steps = flip_steps(index)
+    score = [min(steps[offset][bit] for bit in bits) for offset in range(256)]
+    best = max(score)
+    runs = []
+    for offset in range(256):
+        if score[offset] != best:
+            continue
+        if runs and offset == runs[-1][-1] + 1:
+            runs[-1].append(offset)
+        else:
+            runs.append([offset])
+    longest = max(runs, key=len)
+    base = (1 << 16) + 256 * index
+    target = base + longest[len(longest) // 2]
+
+    def pivot(matrix):
+        return reciprocal_inputs(matrix)[column]
+
+    def aimed(q):
+        return seed_index(q) == index and score[q & 255] > 0
+
+    # coarse
+    q = pivot(h)
+    for _ in range(3):
+        h = scale_column(h, column, 2.0 ** (octave_distance(target, q) / 2.0))
+        q = pivot(h)
+        if aimed(q):
             return h
+
+    # fine
+    for _ in range(40):
+        parts = sorted(((antenna, part) for antenna in range(ANTENNAS) for part in range(2)),
+                       key=lambda place: abs(h[place[0]][column][place[1]]))
+        antenna, part = parts[rng.randrange(8)]
+        value = list(h[antenna][column])
+        grow = octave_distance(target, q) > 0
+        value[part] += (1 if value[part] >= 0 else -1) * (1 if grow else -1) * rng.choice((1, 1, 2))
+        trial = [row[:] for row in h]
+        trial[antenna][column] = (sat12(value[0]), sat12(value[1]))
+        trial_q = pivot(trial)
+        if abs(octave_distance(target, trial_q)) < abs(octave_distance(target, q)):
+            h, q = trial, trial_q
+            if aimed(q):
+                return h
+    return h
+
+
+def seed_sweep(rng, first_gap, period):
+    """Single-RB allocations whose anchors between them read every seed entry.
+
+    Every bit of every entry is inverted in turn in the model, and the sweep
+    goes on until each inversion changes some beat. Each anchor aims its four
+    pivots at entries with bits still unseen and is kept if it shows any. The
+    layers are of similar strength with SINRs of about 50 to 200, high enough
+    for the SINR to show a reciprocal's last bit and below saturation. An RB
+    that holds its own anchor shows every change of that anchor, so comparing
+    its held beats is enough.
+    """
+    wanted = {(index, bit) for index in range(256) for bit in range(SEED_BITS)}
+    rbs = []
+    for _ in range(400):
+        if not wanted:
+            return rbs
+        entries = sorted({index for index, _ in wanted})
+        targets = [entries[(len(entries) * layer) // LAYERS] for layer in range(LAYERS)]
+        channel = Channel(rng, [rng.uniform(5.25, 5.55) for _ in range(LAYERS)], [0.0] * LAYERS)
+        h = estimate(rng, channel.at(0))
+        for column, index in enumerate(targets):
+            h = aim_pivot(rng, h, column, index, {bit for entry, bit in wanted if entry == index})
+        rb = fixed_rb(rng, h, period, 1)
+        exposed = exposed_flips(rb, wanted)
+        if exposed:
+            rb.gap = first_gap if not rbs else period
+            wanted -= exposed
+            rbs.append(rb)
+    raise RuntimeError("seed sweep: %d seed bits never shown, first %s" % (len(wanted), sorted(wanted)[:8]))
 
 
 # Cases
@@ -353,9 +497,8 @@ def case_numerics(lanes):
         h = minus_one_channel(rng, index % LAYERS)
         rbs.append(fixed_rb(rng, h, gap, int(index == 2 * LAYERS - 1)))
 
-    # an anchor on seed entry 245, which random channels seldom reach
-    rbs.append(fixed_rb(rng, seed_channel(rng, 245), period + stretch(45, lanes), 0))
-    rbs += allocation(rng, 1, random_channel(rng, 6.0), period, period)
+    # every bit of every seed entry
+    rbs += seed_sweep(rng, period + stretch(45, lanes), period)
     return rbs
 
 

@@ -714,9 +714,36 @@ def test_numerics_case_covers_minus_one():
     assert min(count) >= 2, count
 
 
-def test_numerics_case_covers_seed_245():
-    lanes, rbs, _ = read_case("numerics")
-    assert any((q >> 8) & 255 == 245 for rb in rbs for q in gen_cases.reciprocal_inputs(rb.h))
+def test_numerics_case_shows_every_seed_bit():
+    # A held RB's beats depend on its own anchor alone, so each is run by itself
+    lanes, rbs, expected = read_case("numerics")
+    fates = model.run(rbs, lanes).fates
+    held = [rb for rb, fate in zip(rbs, fates) if fate == "held"]
+    readers = {index: [] for index in range(256)}
+    for rb in held:
+        alone = model.Rb(rb.h, rb.y, gap=1, tuser=1)
+        reference = model.run([alone], lanes).beats
+        for index in {(q >> 8) & 255 for q in gen_cases.reciprocal_inputs(rb.h)}:
+            readers[index].append((alone, reference))
+
+    unseen = []
+    for index in range(256):
+        kept = numerics.SEED[index]
+        for bit in range(9):
+            numerics.SEED[index] = kept ^ (1 << bit)
+            try:
+                if not any(model.run([alone], lanes).beats != reference for alone, reference in readers[index]):
+                    unseen.append((index, bit))
+            finally:
+                numerics.SEED[index] = kept
+    assert not unseen, unseen
+
+    # seed bit 0 of entry 154 lost from the table
+    numerics.SEED[154] &= ~1
+    try:
+        assert model.expect_words(model.run(rbs, lanes)) != expected
+    finally:
+        numerics.SEED[154] |= 1
 
 
 def test_reciprocal_inputs_of_identity():
