@@ -51,8 +51,8 @@ Size
 The first full synthesis with the flow's delay-oriented mapping gave 147,844
 cells at four lanes and 132,655 at two, against the plan's estimate of about
 52,000, so the block is built at two lanes. After the pipeline and fanout changes
-that followed the first placements, the RTL synthesizes to 123,807 cells and
-places at 125,994 without taps, in a die of 233.28 x 155.52 um. The split below
+that followed the first placements, the frozen RTL synthesizes to 123,732 cells
+and places at 125,874 without taps, in a die of 233.685 x 155.790 um. The split below
 comes from synthesizing each unit of the first full RTL alone to generic cells.
 It shows where the cells go rather than the mapped total.
 
@@ -700,10 +700,10 @@ ends on a synchronizer's first flop.
 Floorplan
 ---------
 
-The outline is sized from synthesis. The cells and macros of the present
-netlist take 16,151 um2 and 2,528 um2, so at 54% the core needs 34,590 um2. With a
-3:2 die, a 2.16 um margin (eight rows) and a whole number of rows, this gives
-a die of 233.28 x 155.52 um and a core of 228.96 x 151.20 um. Data flows west to
+The outline is sized from synthesis. The cells and macros of the frozen netlist
+take 16,172 um2 and 2,528 um2, so at 54% the core needs 34,630 um2. With a 3:2
+die, a 2.16 um margin (eight rows) and a whole number of rows, this gives a die of
+233.685 x 155.790 um and a core of 229.338 x 151.470 um. Data flows west to
 east, and the core is cut into three regions by the width of their units rather
 than in thirds:
 
