@@ -1,4 +1,6 @@
 Scan, clock tree and global route on the placement of record
+============================================================
+
 ===========================================  =====================  ===================================
 Figure                                       Before repair          After repair
 ===========================================  =====================  ===================================
