@@ -7,14 +7,14 @@ of record had the input stage 68.5 ps late after the tree. Three clock-tree runs
 the frozen netlist (RTL ``b87f0a5``, 8 threads, placement estimate after repair)
 found the cause.
 
-==  ==========================================  ===================================  =======================
-Run  Register files' clock pins                 Worst port register                  Slow buffer
-==  ==========================================  ===================================  =======================
-1   on the nearest leaf net                     +82.8 ps, ``u_axis_in.hmem_wdata[56]``  ``clkbuf_leaf_5``, 107 ps
-2   own buffer on the leaf's parent net, and    +72.4 ps, ``u_axis_in.rx_in_data[0]``   ``clkbuf_leaf_226``, 101 ps
-    port registers over 20 ps moved up a level
-3   own buffer on the nearest leaf net          +41.1 ps, ``u_axis_in.hmem_wdata[85]``  none
-==  ==========================================  ===================================  =======================
+===  ============================================  =========================================  ===========================
+Run  Register files' clock pins                    Worst port register                        Slow buffer
+===  ============================================  =========================================  ===========================
+1    on the nearest leaf net                       +82.8 ps, ``u_axis_in.hmem_wdata[56]``     ``clkbuf_leaf_5``, 107 ps
+2    own buffer on the leaf's parent net, and      +72.4 ps, ``u_axis_in.rx_in_data[0]``      ``clkbuf_leaf_226``, 101 ps
+     port registers over 20 ps moved up a level
+3    own buffer on the nearest leaf net            +41.1 ps, ``u_axis_in.hmem_wdata[85]``     none
+===  ============================================  =========================================  ===========================
 
 In run 1 the two 25 fF clock pins of ``u_hmem0`` tripled the load of the leaf
 that they joined, and every register on it came 80 ps late, the input stage's
