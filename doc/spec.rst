@@ -739,7 +739,7 @@ north macro's origin is a whole number of M4 pitches from the core edge, so its
 pins land on M4 tracks.
 
 The keep-out for the process and thermal monitor is 15 x 15 um, centred at 40% of
-the die width and 60% of its height (85.81 to 100.81 um in both axes). It carries a
+the die width and 60% of its height (85.97 to 100.97 um in both axes). It carries a
 hard placement blockage and routing obstructions on M1 to M4. Rows that cross it,
 or come within half a row of it, are split at its edges, so the M1 and M2 rails
 stop there.
