@@ -33,8 +33,12 @@ $(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.odb constraints/func.sdc $(FLO
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/global_route.odb $(FLOW)/route.tcl $(SETUP) flow/lib/views.tcl FORCE
 	$(stamp)
 
+# ECO = no passes the routed database on unchanged, for a sign-off run that must
+# come sooner than the ECO's detailed route allows
+ECO ?= yes
+
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl FORCE
-	$(stamp)
+	$(call stamp,ECO=$(ECO))
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.odb constraints/func.sdc $(FLOW)/finish.tcl $(SETUP) flow/lib/views.tcl flow/lib/chains.tcl flow/lib/clocks.tcl FORCE
 	$(stamp)
@@ -61,8 +65,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) $(FLOW)/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+ifeq ($(ECO),no)
+	cp $(BUILD_DIR)/route.odb $@
+else
 	ECO_MODE=func $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_func.log
 	ECO_MODE=shift $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_shift.log
+endif
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp
 	$(OPENROAD) $(FLOW)/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
