@@ -20,6 +20,9 @@ Run                       Commit       Stage         WNS (ps)  TNS (ns)  Hold (p
 2026-12-20-backend-trial  pre-3614278  global route  -36.5     -4.95     -17.8      0         n/a  n/a         137,852  0.7
 2026-12-20-back-record    93fceb8      clock tree    +10.2     0         +4.9       n/a       n/a  n/a         139,076  0.6
 2026-12-20-back-record    93fceb8      global route  -60.9     -3.48     -10.0      0         n/a  n/a         139,076  0.6
+2026-12-20-signoff-run    b5eba6c      placement     -4.7      -0.047    -19.4      0.10      n/a  20,157      125,874  0.1
+2026-12-20-signoff-run    b5eba6c      clock tree    +10.1     0         +4.8       n/a       n/a  n/a         138,594  0.6
+2026-12-20-signoff-run    b5eba6c      global route  -50.3     -2.84     -9.4       0         n/a  n/a         138,594  0.6
 ========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
