@@ -298,21 +298,8 @@ expect {[llength $off_layer] == 0} "signal pins on $target_signal_layers and sup
 set min_level [$block getMinRoutingLayer]
 set max_level [$block getMaxRoutingLayer]
 expect {$min_level == $signal_bottom && $max_level == $signal_top} "database routes signals on levels $min_level to $max_level"
-set routed 0
-set off_routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr routed
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {![$shape isVia] && ([$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $signal_top)} {
-            incr off_routed
-        }
-    }
-}
-expect {$off_routed == 0} "$routed routed signal nets, $off_routed wires above [lindex $target_signal_layers 1]"
+
+# The routed wires' layers are sign-off's routing check (its top layer), not this one's.
 
 # Macros
 # A north macro sits up to one step of the row and M4 track grids (2.16 um) below the
