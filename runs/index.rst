@@ -23,7 +23,6 @@ Run                       Commit       Stage         WNS (ps)  TNS (ns)  Hold (p
 2026-12-20-signoff-run    b5eba6c      placement     -4.7      -0.047    -19.4      0.10      n/a  20,157      125,874  0.1
 2026-12-20-signoff-run    b5eba6c      clock tree    +10.1     0         +4.8       n/a       n/a  n/a         138,594  0.6
 2026-12-20-signoff-run    b5eba6c      global route  -50.3     -2.84     -9.4       0         n/a  n/a         138,594  0.6
-2026-12-20-signoff-run    b5eba6c      routed, no ECO-45.8     -1.96     -32.3      0         139  18,321      133,601  0.6
 2026-12-20-signoff-run    b5eba6c      routed        -45.8     -1.96     -32.3      0         139  18,321      133,601  0.6
 ========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
@@ -31,12 +30,6 @@ Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
 flat, (2) mapped by module, on the same RTL. The back-end trial ran on the
 placement of 03:29, whose RTL came just before 3614278; its hold is at the fast
 corner with the tree built. The cell count of the tie-cell run includes its tap cells.
-
-The routed row of the sign-off run has sign-off's own figures (extracted
-parasitics, SS for setup, FF for hold in func). Its DRC count is the markers of
-the kit's deck outside the rules that stock blocks break too, in 77 of 384
-windows; the router's own check found none. Its area is the standard-cell area
-without fill, and its cells are sign-off's placed count.
 
 The routed row of the sign-off run is before any ECO, and has sign-off's own
 figures (extracted parasitics, SS for setup, FF for hold in func). Its DRC count
