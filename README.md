@@ -151,7 +151,8 @@ broken chain, stage balance, register fanout, Vt mix and its bad input, the
 routed floorplan, the four-state reset simulation and its bad inputs), and then
 `signoff run signoff/arklow_mdet.toml --record`, whole, in both modes at the slow
 and fast corners. It needs about four hours and 40 GB of memory, most of both in
-detailed routing. `make power-sources` rewrites the IR-drop feed points in the
+detailed routing. `make signoff ECO=no` passes the routed database to fill
+without the timing ECO, as the recorded run did. `make power-sources` rewrites the IR-drop feed points in the
 sign-off configuration from the power grid. Other targets are in the Makefile.
 
 Tools needed: the `signoff` command (the project's sign-off, which no script here
