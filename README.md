@@ -129,7 +129,8 @@ Open (each in `signoff/pending`):
   weakness of the numerics.
 * Detailed routing takes two hours at 8 threads and 37 GB, and the ECO's reroute
   as much memory again, so the two cannot run beside each other on this machine.
-* CI takes about 26 minutes from a clean clone, against an aim of 20.
+* CI took 20 minutes 52 seconds from a clean clone of `d0c86a0` with an empty
+  HOME, just over the aim of 20.
 
 ## Running it
 
