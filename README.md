@@ -89,7 +89,7 @@ Closed:
   misses.
 * The block is flat, so there is no flat timing across a hierarchy to run.
 
-Open (each in `signoff/pending`):
+Open (the sign-off misses and the own checks' misses are rows of `signoff/pending`):
 
 * Timing ECO: the routed run went to GDS without it, to have a whole sign-off run
   in the time available. On routed parasitics func setup is -45.8 ps and hold
@@ -128,7 +128,7 @@ Open (each in `signoff/pending`):
   then above the identity. This follows the specification and is listed as a
   weakness of the numerics.
 * Detailed routing takes two hours at 8 threads and 37 GB, and the ECO's reroute
-  as much memory again, so the two cannot run beside each other on this machine.
+  about as much memory, so neither fits beside a sign-off run on this machine.
 * CI took 20 minutes 52 seconds from a clean clone of `d0c86a0` with an empty
   HOME, just over the aim of 20.
 
