@@ -62,7 +62,17 @@ sign-off run. Its repair reached +5.4 ps of setup on the routed parasitics::
 That is 111 cells resized (73 of them to another Vt), 3 cloned, 4 slew buffers
 and 81 hold buffers. Its detailed route reached 20% of the first pass at 32.7 GB
 and was then killed by the kernel for lack of memory, with the sign-off run's own
-processes beside it. So the routed figures after an ECO are still to come.
+processes beside it. A second try after sign-off, alone beside CI, repaired the
+same 188 cells, but its detailed route sweeps the whole die on every pass, so it
+is nearly as slow as the first route::
+
+    pin access                    about 11 min
+    pass 0    1,685 markers       25 min, peak 40.9 GB
+    pass 1    1,210 markers at 40% of the pass after 11 min
+
+It was stopped there, at the end of the session, so the routed figures after an
+ECO are still to come. The ECO's reroute needs limits on where it works (the
+touched nets' region) or a first pass that keeps the untouched wires.
 
 Own checks
 ----------

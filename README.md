@@ -95,8 +95,9 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
   in the time available. On routed parasitics func setup is -45.8 ps and hold
   -32.3 ps at FF, shift hold -43.3 ps from `scan_in[0]`, and 35 pins miss the slew
   limit by 10 ps. A trial of `flow/arklow_mdet/eco.tcl` on the routed database
-  repaired setup to +5.4 ps (188 cells, 81 hold buffers) before its detailed
-  route was killed for lack of memory beside the sign-off run.
+  repaired setup to +5.4 ps (188 cells, 81 hold buffers), but its detailed route
+  sweeps the whole die on every pass (1,685 markers after the first, 25 minutes,
+  41 GB) and was stopped unfinished.
 * Static IR drop: 50.0% on VDD and 16.3% on VSS against 3%, worst at the north-east
   register file, fed at 40 um bumps along the M9 straps. The asymmetry points at
   the VDD path through the grid, not yet diagnosed. The register files' power is
