@@ -17,7 +17,7 @@ SETUP := $(FLOW)/setup.tcl
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: synth floorplan place check check-bad check-stages check-fanout check-vt check-vt-bad ci ci-function ci-layout FORCE
+.PHONY: synth floorplan place macro-views check check-bad check-stages check-fanout check-vt check-vt-bad ci ci-function ci-layout FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pdn.odb
@@ -91,14 +91,23 @@ check-vt-bad:
 ci:
 	$(MAKE) --jobs=2 --output-sync=target ci-function ci-layout
 
-ci-function:
+# Register-file Liberty for sign-off, without the kit's placeholder power
+MACRO_VIEWS := build/macros/fakeregfile_128x64.lib build/macros/fakeregfile_64x64.lib
+
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $< $@
+
+ci-function: $(MACRO_VIEWS)
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	sh tests/reset_x/run.sh rtl build/reset_x
 	sh tests/reset_x/bad_input.sh build/reset_x_bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-layout:
+ci-layout: $(MACRO_VIEWS)
 	$(MAKE) check PLACE_MODE=ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb --out build/signoff/ci_early
 	$(MAKE) check-bad PLACE_MODE=ci

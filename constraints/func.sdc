@@ -45,12 +45,16 @@ set_output_delay {*}$ring_arrival -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
 # Scan ports
-# In function the chain input only reaches scan-mux inputs that scan_en deselects, and
-# nothing samples the chain outputs. We bound the input wire to one core period without
-# a hold check, and leave the outputs to the shift mode, which times them.
+# In function the chain input only reaches scan-mux inputs that scan_en deselects. We
+# bound the input wire to one core period without a hold check. Nothing samples the
+# chain outputs in function, so each gets its chain's whole period with no external delay.
 set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_arrival -max 0 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_output_delay {*}$ring_arrival -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 # Each reset is asynchronous and only feeds its two-flop synchronizer. We bound the wire

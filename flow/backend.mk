@@ -27,7 +27,7 @@ $(BUILD_DIR)/scan.stamp: $(PLACED) constraints/shift.sdc $(FLOW)/scan.tcl $(SETU
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scanned.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/cts.tcl $(FLOW)/cts_shift.tcl $(SETUP) flow/lib/views.tcl flow/lib/chains.tcl flow/lib/clocks.tcl flow/lib/vt.tcl FORCE
 	$(stamp)
 
-$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.odb constraints/func.sdc $(FLOW)/global_route.tcl $(SETUP) flow/lib/views.tcl FORCE
+$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.odb constraints/func.sdc $(FLOW)/global_route.tcl $(SETUP) flow/lib/views.tcl flow/lib/clocks.tcl flow/lib/vt.tcl FORCE
 	$(stamp)
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/global_route.odb $(FLOW)/route.tcl $(SETUP) flow/lib/views.tcl FORCE
@@ -37,7 +37,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/global_route.odb $(FLOW)/route.tcl $(SETU
 # come sooner than the ECO's detailed route allows
 ECO ?= yes
 
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl flow/lib/clocks.tcl FORCE
 	$(call stamp,ECO=$(ECO))
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.odb constraints/func.sdc $(FLOW)/finish.tcl $(SETUP) flow/lib/views.tcl flow/lib/chains.tcl flow/lib/clocks.tcl FORCE
@@ -134,6 +134,6 @@ power-sources: $(BUILD_DIR)/pdn.odb
 	cat $(BUILD_DIR)/power_sources.toml
 
 # The whole sign-off run is recorded, and runs even when an own check has failed
-signoff: views
+signoff: views $(MACRO_VIEWS)
 	-$(MAKE) -k scan-flush scan-flush-broken own-checks
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)

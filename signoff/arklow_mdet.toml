@@ -110,13 +110,17 @@ text = ["if (crossing_idle) begin"]
 reason = "a packet for this node ends at least nine ring cycles after a ring reset or the previous answer, while the toggles cross and return within about four at the specified clocks, so the node never waits in ISSUE"
 
 # Register-file macros, with the project's own models
+# Their Liberty is the kit's typical view without its placeholder power (make
+# macro-views), so that power.macro_mw alone gives each macro's power.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+lib = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 # Scan is stitched after placement
 [[inserted]]

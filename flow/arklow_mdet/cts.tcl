@@ -71,13 +71,18 @@ if {[limit_fast_cells $slvt_share]} {
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -max_utilization $repair_utilization
 }
 set_repair_cells 0
+add_hold_margins func
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization $repair_utilization
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 global_connect
 
 write_stage cts_func
+
+# Reports against the SDC alone
+remove_hold_margins
+read_sdc $func_sdc
+estimate_parasitics -placement
 
 # Reports
 puts "func after repair"

@@ -3,6 +3,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
 source $flow_dir/lib/views.tcl
 source $flow_dir/lib/vt.tcl
+source $flow_dir/lib/clocks.tcl
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
@@ -23,13 +24,18 @@ set scan_flop_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 set fast_cells {*_ASAP7_75t_SL}
 set hold_margin 5
 set_repair_cells 0
+add_hold_margins shift
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 70
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 global_connect
 
 write_stage cts
+
+# Reports against the SDC alone
+remove_hold_margins
+read_sdc [file dirname $flow_dir]/constraints/shift.sdc
+estimate_parasitics -placement
 
 # Reports
 puts "shift after repair"

@@ -245,3 +245,22 @@ proc report_port_registers {clock inputs outputs} {
     puts [format "port registers of %s: %d, mean arrival %.1f ps, furthest %+.1f ps at %s" \
         $clock $count $mean $worst $worst_name]
 }
+
+# Hold margins for routing
+# In the first routed run, hold at the register files' inputs came out 23 ps worse than
+# the global-route estimate and 37 ps worse than the clock-tree estimate, and hold from
+# the scan inputs to the first flop of each chain 39 ps worse. Repair ahead of routing
+# therefore aims 30 ps higher at the register files' clock pins and 45 ps higher at the
+# scan inputs in shift. These margins live in the flow's session only, never in the SDC.
+proc add_hold_margins {mode} {
+    set_clock_uncertainty -hold 38 [get_pins {*.u_ram/rclk *.u_ram/wclk}]
+    if {$mode eq "shift"} {
+        set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+        set_input_delay {*}[at_mean_arrival core_clk] -min -45 $core_scan_in
+        set_input_delay {*}[at_mean_arrival ring_clk] -min -45 [get_ports {scan_in[8]}]
+    }
+}
+
+proc remove_hold_margins {} {
+    unset_clock_uncertainty -hold [get_pins {*.u_ram/rclk *.u_ram/wclk}]
+}
