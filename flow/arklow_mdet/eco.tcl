@@ -1,7 +1,7 @@
 # Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func or shift)
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
-foreach lib {views vt} {
+foreach lib {views vt clocks} {
     source $flow_dir/lib/$lib.tcl
 }
 set build_dir $::env(BUILD_DIR)
@@ -30,73 +30,88 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 20 -format end > $reports/${output}_hold_before.txt
 
-# Repair
-# Only new and resized cells may move: the rest are locked around legalization. Each
-# touched net loses its wires, and the router rebuilds them from new guides.
+# Setup by threshold voltage
+# Setup is repaired on the global routes. What the routed parasitics still show is
+# taken by the SLVT twins of the cells on the failing paths. A twin has the same
+# layout, so the routed wires stay as they are.
 set scan_flop_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 set fast_cells {*_ASAP7_75t_SL}
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 if {$mode eq "func"} {
-    repair_design -max_utilization 72
-    set_repair_cells 1
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
-    limit_fast_cells 0.35
-}
-set_repair_cells 0
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 72
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
+    set swapped [swap_failing_paths 6 2000 3]
+    puts "eco: $swapped cells swapped to SLVT"
+    if {[report_vt_mix] > 0.35} {
+        limit_fast_cells 0.35
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental
 
-# A detailed route of the whole block takes about half an hour even for a few nets,
-# so a round with nothing to change skips it.
-if {[llength $changed]} {
-    detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+# Hold
+# Hold buffers need new wires, and the detailed router sweeps the whole block on each
+# pass, about 25 minutes at 138,000 instances. Hold is repaired ahead of routing with
+# margins, so here it is repaired only when ECO_HOLD is yes.
+set hold_repair [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "yes"}]
+if {$hold_repair} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    set_repair_cells 0
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 72
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $changed] hold cells, [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    if {[llength $changed]} {
+        detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+    }
+} else {
+    puts "eco: hold not repaired on the routed block"
 }
 global_connect
 
 write_stage $output
 
 # Reports
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$output.spef
+# Swapped twins keep every wire, so the input's parasitics still hold, and only a
+# rerouted block is extracted again.
+if {$hold_repair} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$output.spef
+} else {
+    file copy -force $build_dir/$input.spef $build_dir/$output.spef
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$output.spef
 }
@@ -105,4 +120,5 @@ report_vt_mix
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${output}_setup_after.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/${output}_hold_after.txt
