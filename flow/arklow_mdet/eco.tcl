@@ -1,7 +1,7 @@
 # Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func or shift)
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
-foreach lib {views vt clocks} {
+foreach lib {views vt clocks eco} {
     source $flow_dir/lib/$lib.tcl
 }
 set build_dir $::env(BUILD_DIR)
