@@ -33,6 +33,13 @@ hierarchy -check -top $design_name
 # Assertions are for simulation and formal runs.
 chformal -remove
 
+# Register arrays and tables
+# Arrays and case tables are mapped to flops and logic ahead of synth, whose memory
+# passes drop constant bit lanes, widen words and pull registers into table ports.
+# Each of those renames flops away from the RTL, and sign-off's rtl check pairs
+# registers with the RTL by name (592 registers failed it for that reason alone).
+memory_map
+
 # Generic synthesis
 # Yosys's own generic ABC pass is skipped, because it turns the prefix adders into
 # ripple chains that the mapping below cannot recover. Each module is mapped on its
