@@ -49,7 +49,8 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the M8 and M9 straps, 1.6 um wide on a 20 um pitch, the
-two nets alternating. Sign-off feeds them from bumps on a 40 um pitch for each
+two nets alternating. M7 carries supply straps too (0.544 um on a 10.8 um pitch),
+so a route over the block on M7 must keep to the tracks between them. Sign-off feeds them from bumps on a 40 um pitch for each
 rail, each bump a 16 um pad over one M9 strap of its rail (``scripts/bump_sources.tcl``
 writes the points). The top's own drop on its bumps and package adds to the
 block's. The specification's IR-drop limit of 3% a rail is shared between the two

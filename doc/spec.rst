@@ -751,7 +751,22 @@ Pins are on M4 on the east and west edges and M5 on the north and south, and non
 sits behind a macro.
 
 Signals route on M2 to M7, clocks on M4 to M7. The power grid has M1 and M2 rails
-along the rows, M5 and M6 straps at a 5.4 um pitch, and M8 and M9 straps 1.6 um
-wide at a 20 um pitch, which are the block's supply pins, so a bump pitch of 40 um
-falls on every strap pair. The register files get M5 straps at a 2.7 um pitch across
-their M4 supply pins, tied to the core grid's M6. Taps are at most 25 um apart.
+along the rows, M5 and M6 straps at a 5.4 um pitch, M7 straps 0.544 um wide at a
+10.8 um pitch, and M8 and M9 straps 1.6 um wide at a 20 um pitch, which are the
+block's supply pins, so a bump pitch of 40 um falls on every strap pair. The register
+files get M5 straps at a 2.7 um pitch across their M4 supply pins, tied to the core
+grid's M6. Taps are at most 25 um apart.
+
+The M7 straps were added after the first routed run. Without them the M6 straps
+reached M8 only through via stacks from M5, and because the M6 pitch does not divide
+the M8 pitch, an M6 strap of the other net lay under about half of the M8 straps and
+the stacks there were dropped. The north band of the block then had no VDD path from
+M8 down, and VDD dropped 50%. The stacks' narrow M6 and M7 landings also broke the
+deck's width and enclosure rules (M6.W.2, V7.M7.EN.1). With M7 straps every M8 strap
+reaches M6 through full-width vias.
+
+Sign-off counts each register file at the specification's power alone (2.5 mW for
+a 128x64 and 1.5 mW for a 64x64). The kit's fakeregfile Liberty carries placeholder
+power (1.345 pJ a clock edge, about 6 mW a macro at our clock), so sign-off reads a
+copy made at build time without its power tables (``scripts/macro_liberty.py``,
+``make macro-views``), with timing unchanged.

@@ -37,7 +37,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/global_route.odb $(FLOW)/route.tcl $(SETU
 # come sooner than the ECO's detailed route allows
 ECO ?= yes
 
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl flow/lib/clocks.tcl FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl flow/lib/clocks.tcl flow/lib/eco.tcl FORCE
 	$(call stamp,ECO=$(ECO))
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.odb constraints/func.sdc $(FLOW)/finish.tcl $(SETUP) flow/lib/views.tcl flow/lib/chains.tcl flow/lib/clocks.tcl FORCE
