@@ -13,9 +13,10 @@ link_design $design_name
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the synthesized cells and macros at the starting utilization, and the
-# die around it is exactly 3:2. Rows run the full height, so the die height is a whole
-# number of rows.
+# The die is exactly 3:2 and its height a whole number of rows. The outline was fixed at
+# RTL freeze as the one whose core the frozen netlist's cells and macros filled to 54%
+# (frozen_rows). A later netlist keeps it, and the floorplan check holds its starting
+# utilization to 54%. The row count that 54% alone would give is printed beside it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,7 +33,8 @@ set site [find_site $site_name]
 set row_height [microns [$site getHeight]]
 set margin_extra [expr {2 * $core_margin * ($die_aspect - 1)}]
 set core_height [expr {(-$margin_extra + sqrt($margin_extra ** 2 + 4 * $die_aspect * $core_target)) / (2 * $die_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sized_rows [expr {int(ceil($core_height / $row_height))}]
+set rows $frozen_rows
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 set die_width [expr {$die_aspect * $die_height}]
 initialize_floorplan -site $site_name \
@@ -42,8 +44,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 odb::dbDoubleProperty_create $block synth_area_um2 [expr {$cell_area + $macro_area}]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, %d rows (%d at 54%%)" \
+    $cell_area $macro_area $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $rows $sized_rows]
 
 # Macro pairs
 # Signal pins sit on the west edge of an R0 macro, so the west macro of a pair is

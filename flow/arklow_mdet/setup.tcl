@@ -67,6 +67,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set die_aspect 1.5
 set core_utilization 0.54
 set core_margin 2.16
+set frozen_rows 561
 set region_fractions {west 0.18 middle 0.40 east 0.42}
 set keepout_size 15.0
 set keepout_centre {0.40 0.60}
