@@ -89,7 +89,7 @@ module filter_product (
 
     reg [5:0]                load_seen;
     reg [CAPTURE_COPIES-1:0] capture;
-    reg [17:0]               capture_side;
+    reg [19:0]               capture_side;
     reg [575:0]              v_rows;
     reg [143:0]              v_row_im;
     reg [31:0]               row_exp;
@@ -140,8 +140,8 @@ module filter_product (
             end
         end
 
-        // Row exponents (0, 1), SINR bytes (2 to 9) and the row peaks (10 to 17)
-        for (c = 0; c < 18; c = c + 1) begin : gen_capture_side
+        // Row exponents (0 to 3), SINR bytes (4 to 11) and the row peaks (12 to 19)
+        for (c = 0; c < 20; c = c + 1) begin : gen_capture_side
             (* keep *)
             always @(posedge gclk) begin
                 capture_side[c] <= load_seen[c % 6] & ~rst;
@@ -160,10 +160,10 @@ module filter_product (
 
     // The SINRs shift down one word for every bank word written
     generate
-        for (c = 0; c < 2; c = c + 1) begin : gen_row_exp
+        for (c = 0; c < 4; c = c + 1) begin : gen_row_exp
             always @(posedge gclk) begin
                 if (capture_side[c]) begin
-                    row_exp[16*c +: 16] <= v_exp[16*c +: 16];
+                    row_exp[8*c +: 8] <= v_exp[8*c +: 8];
                 end
             end
         end
@@ -178,7 +178,7 @@ module filter_product (
             end
 
             always @(posedge gclk) begin
-                if (capture_side[2+c]) begin
+                if (capture_side[4+c]) begin
                     sinr_copy[8*c +: 8] <= sinr[8*c +: 8];
                 end else if (word_full) begin
                     sinr_copy[8*c +: 8] <= sinr_next;
@@ -433,11 +433,12 @@ module filter_product (
     );
 
     // The shift is registered eight times for each part's rounding, the sign four times
-    // for the bits it shifts in, and the signs once more for the first pass's magnitudes.
+    // for the bits it shifts in, and the signs twice more, once for each half of the
+    // first pass's magnitudes.
     reg signed [32:0] fp_s2_re;
     reg signed [32:0] fp_s2_im;
     reg [95:0]        fp_s2_shift;
-    reg [1:0]         fp_s2_sign;
+    reg [3:0]         fp_s2_sign;
     reg [7:0]         fp_s2_fill;
     reg [5:0]         scale_shift [0:3];
 
@@ -447,12 +448,15 @@ module filter_product (
         fp_s2_im <= im_sum2;
     end
 
-    (* keep *)
-    always @(posedge gclk) begin
-        fp_s2_sign <= {im_sum2[32], re_sum2[32]};
-    end
-
     generate
+        for (c = 0; c < 2; c = c + 1) begin : gen_sign_copy
+            (* keep *)
+            always @(posedge gclk) begin
+                fp_s2_sign[c] <= re_sum2[32];
+                fp_s2_sign[2+c] <= im_sum2[32];
+            end
+        end
+
         for (c = 0; c < 4; c = c + 1) begin : gen_fill_copy
             (* keep *)
             always @(posedge gclk) begin
@@ -475,17 +479,17 @@ module filter_product (
     // The OR of every value with its sign bits cleared has the bit length of the largest.
     reg [31:0] row_peak [0:3];
 
-    wire [31:0] magnitude_re = fp_s2_re[31:0] ^ {32{fp_s2_sign[0]}};
-    wire [31:0] magnitude_im = fp_s2_im[31:0] ^ {32{fp_s2_sign[1]}};
+    wire [31:0] magnitude_re = fp_s2_re[31:0] ^ {{16{fp_s2_sign[1]}}, {16{fp_s2_sign[0]}}};
+    wire [31:0] magnitude_im = fp_s2_im[31:0] ^ {{16{fp_s2_sign[3]}}, {16{fp_s2_sign[2]}}};
 
     always @(posedge gclk) begin
         for (int l = 0; l < 4; l = l + 1) begin
-            if (capture_side[10+2*l]) begin
+            if (capture_side[12+2*l]) begin
                 row_peak[l][15:0] <= 16'd0;
             end else if (pipe_valid[4] & ~pipe_pass[4] & (pipe_layer[4] == l[1:0])) begin
                 row_peak[l][15:0] <= row_peak[l][15:0] | magnitude_re[15:0] | magnitude_im[15:0];
             end
-            if (capture_side[11+2*l]) begin
+            if (capture_side[13+2*l]) begin
                 row_peak[l][31:16] <= 16'd0;
             end else if (pipe_valid[4] & ~pipe_pass[4] & (pipe_layer[4] == l[1:0])) begin
                 row_peak[l][31:16] <= row_peak[l][31:16] | magnitude_re[31:16] | magnitude_im[31:16];

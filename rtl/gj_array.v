@@ -193,11 +193,11 @@ module gj_array (
     reg       issue_pass;
     reg [1:0] issue_kind;
     reg [1:0] issue_row;
-    reg [47:0] issue_x_row;
+    reg [55:0] issue_x_row;
     reg [1:0] issue_pivot;
     reg       issue_norm;
     reg       issue_sinr;
-    reg [7:0] issue_index;
+    reg [9:0] issue_index;
     reg [3:0] issue_handoff;
     reg       finish;
 
@@ -218,17 +218,17 @@ module gj_array (
     end
 
     // Row selects of the x operands and of the diagonal entry, one copy for each
-    // sixth of a lane's operand and each quarter of the diagonal, and the hand-off
-    // flag once for each lane
+    // seventh of a lane's operand, each third of the diagonal's mantissa and each
+    // half of its exponent, and the hand-off flag once for each lane
     generate
-        for (copy = 0; copy < 24; copy = copy + 1) begin : gen_x_row_copy
+        for (copy = 0; copy < 28; copy = copy + 1) begin : gen_x_row_copy
             (* keep *)
             always @(posedge gclk) begin
                 issue_x_row[2*copy +: 2] <= (pass_kind_next == PASS_PIVOT || pass_kind_next == PASS_ELIM) ? pivot_next : pass_row_next;
             end
         end
 
-        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_index_copy
+        for (copy = 0; copy < 5; copy = copy + 1) begin : gen_index_copy
             (* keep *)
             always @(posedge gclk) begin
                 issue_index[2*copy +: 2] <= norm_index_next;
@@ -262,10 +262,11 @@ module gj_array (
     reg       gj_s2_elim;
     reg       gj_s2_skip;
     reg [1:0] gj_s2_row;
+    reg [1:0] gj_s2_row_copy;
     reg [1:0] gj_s2_pivot;
     reg       gj_s3_elim;
     reg [1:0] gj_s3_row;
-    reg [47:0] gj_s3_row_copy;
+    reg [55:0] gj_s3_row_copy;
     reg [1:0] gj_s3_pivot;
     reg       gj_s4_elim;
     reg [1:0] gj_s4_row;
@@ -294,7 +295,6 @@ module gj_array (
         gj_s1_row <= issue_row;
         gj_s1_pivot <= issue_pivot;
         gj_s2_skip <= gj_s1_skip;
-        gj_s2_row <= gj_s1_row;
         gj_s2_pivot <= gj_s1_pivot;
         gj_s3_pivot <= gj_s2_pivot;
         gj_s4_row <= gj_s3_row;
@@ -338,12 +338,24 @@ module gj_array (
         gj_s3_row <= gj_s2_row;
     end
 
-    // Row selects of the a operands, one copy for each sixth of a lane's operand
+    // Row selects of the a operands, one copy for each seventh of a lane's operand.
+    // Lanes 2 and 3 load theirs from a second copy of the stage 2 row, because all
+    // 28 copies on gj_s2_row would give it 33 loads.
+    (* keep *)
+    always @(posedge gclk) begin
+        gj_s2_row <= gj_s1_row;
+    end
+
+    (* keep *)
+    always @(posedge gclk) begin
+        gj_s2_row_copy <= gj_s1_row;
+    end
+
     generate
-        for (copy = 0; copy < 24; copy = copy + 1) begin : gen_a_row_copy
+        for (copy = 0; copy < 28; copy = copy + 1) begin : gen_a_row_copy
             (* keep *)
             always @(posedge gclk) begin
-                gj_s3_row_copy[2*copy +: 2] <= gj_s2_row;
+                gj_s3_row_copy[2*copy +: 2] <= copy < 14 ? gj_s2_row : gj_s2_row_copy;
             end
         end
     endgenerate
@@ -509,12 +521,12 @@ module gj_array (
             wire [43:0] a_entry;
             wire [43:0] x_entry;
 
-            for (part = 0; part < 6; part = part + 1) begin : gen_operand_part
-                localparam LOW = 44 * part / 6;
-                localparam HIGH = 44 * (part + 1) / 6;
+            for (part = 0; part < 7; part = part + 1) begin : gen_operand_part
+                localparam LOW = 44 * part / 7;
+                localparam HIGH = 44 * (part + 1) / 7;
 
-                assign a_entry[HIGH-1:LOW] = matrix[44*(4*gj_s3_row_copy[2*(6*lane+part) +: 2] + lane) + LOW +: HIGH - LOW];
-                assign x_entry[HIGH-1:LOW] = matrix[44*(4*issue_x_row[2*(6*lane+part) +: 2] + lane) + LOW +: HIGH - LOW];
+                assign a_entry[HIGH-1:LOW] = matrix[44*(4*gj_s3_row_copy[2*(7*lane+part) +: 2] + lane) + LOW +: HIGH - LOW];
+                assign x_entry[HIGH-1:LOW] = matrix[44*(4*issue_x_row[2*(7*lane+part) +: 2] + lane) + LOW +: HIGH - LOW];
             end
             assign a_op = gj_s3_pivot == lane ? {EXP_ZERO, 36'd0} : a_entry;
 
@@ -545,7 +557,8 @@ module gj_array (
     assign diag_re = {matrix[44*{issue_index[5:4], issue_index[5:4]} + 12 +: 6],
                       matrix[44*{issue_index[3:2], issue_index[3:2]} + 6 +: 6],
                       matrix[44*{issue_index[1:0], issue_index[1:0]} +: 6]};
-    assign diag_exp = matrix[44*{issue_index[7:6], issue_index[7:6]} + 36 +: 8];
+    assign diag_exp = {matrix[44*{issue_index[9:8], issue_index[9:8]} + 40 +: 4],
+                       matrix[44*{issue_index[7:6], issue_index[7:6]} + 36 +: 4]};
 
     gj_smear #(
         .WIDTH(17)

@@ -408,16 +408,26 @@ module gj_lane (
     reg [24:0] gj_s6_im;
     reg [34:0] gj_s6_shift;
     reg [8:0]  gj_s6_top;
-    reg        gj_s6_empty;
+    reg [2:0]  gj_s6_empty;
     reg        gj_s6_forced;
 
     always @(posedge clk) begin
         gj_s6_re <= gj_s5_re;
         gj_s6_im <= gj_s5_im;
         gj_s6_top <= gj_s5_top;
-        gj_s6_empty <= empty6;
         gj_s6_forced <= gj_s5_forced;
     end
+
+    // The empty flag once for each of I, Q and the exponent, since mapping can fold
+    // it into every result bit
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : gen_empty_copy
+            (* keep *)
+            always @(posedge clk) begin
+                gj_s6_empty[part] <= empty6;
+            end
+        end
+    endgenerate
 
     // The shift once for each third of each part and once for the exponent
     generate
@@ -473,19 +483,21 @@ module gj_lane (
 
     // Exponent of the normalized difference
     wire [9:0] exp_full7;
-    wire       zero7;
+    wire       small7;
+    wire [2:0] zero7;
 
     assign exp_full7 = {gj_s6_top[8], gj_s6_top} - {5'd0, gj_s6_shift[34:30]};
-    assign zero7 = gj_s6_empty | ($signed(exp_full7) < -10'sd127);
+    assign small7 = $signed(exp_full7) < -10'sd127;
+    assign zero7 = gj_s6_empty | {3{small7}};
 
     reg [17:0] gj_s7_re;
     reg [17:0] gj_s7_im;
     reg [7:0]  gj_s7_exp;
 
     always @(posedge clk) begin
-        gj_s7_re <= zero7 ? 18'd0 : mant_re7;
-        gj_s7_im <= zero7 ? 18'd0 : mant_im7;
-        gj_s7_exp <= zero7 ? EXP_ZERO : ($signed(exp_full7) > 10'sd127 ? 8'd127 : exp_full7[7:0]);
+        gj_s7_re <= zero7[0] ? 18'd0 : mant_re7;
+        gj_s7_im <= zero7[1] ? 18'd0 : mant_im7;
+        gj_s7_exp <= zero7[2] ? EXP_ZERO : ($signed(exp_full7) > 10'sd127 ? 8'd127 : exp_full7[7:0]);
     end
 
     assign result = {gj_s7_exp, gj_s7_im, gj_s7_re};

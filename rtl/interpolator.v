@@ -196,7 +196,7 @@ module interpolator #(
     end
 
     // Read data leaves the macros late, so it is registered before any logic.
-    // The parity picks anchors for the exponents and for each SINR, so it has
+    // The parity picks anchors for the exponents and for each SINR byte, so it has
     // a copy for each.
     reg         read_valid;
     reg         read_first;
@@ -212,7 +212,7 @@ module interpolator #(
     reg         word_sinr;
     reg [3:0]   word_offset;
     reg [15:0]  word_group;
-    reg [4:0]   word_parity;
+    reg [6:0]   word_parity;
     reg [1:0]   word_hold;
     reg [119:0] word_even;
     reg [119:0] word_odd;
@@ -242,7 +242,7 @@ module interpolator #(
 
     genvar part;
     generate
-        for (part = 0; part < 5; part = part + 1) begin : gen_parity_copy
+        for (part = 0; part < 7; part = part + 1) begin : gen_parity_copy
             (* keep *)
             always @(posedge clk) begin
                 word_parity[part] <= read_parity;
@@ -325,8 +325,10 @@ module interpolator #(
         interp_s1_exp <= anchor0_larger ? exp0 : exp1;
         interp_s1_larger <= odd_larger ? layers_odd : layers_even;
         interp_s1_smaller <= odd_larger ? layers_even : layers_odd;
-        interp_s1_sinr0 <= word_parity[1] ? word_odd[111:96] : word_even[111:96];
-        interp_s1_sinr1 <= word_parity[2] ? word_even[111:96] : word_odd[111:96];
+        interp_s1_sinr0[7:0] <= word_parity[1] ? word_odd[103:96] : word_even[103:96];
+        interp_s1_sinr0[15:8] <= word_parity[5] ? word_odd[111:104] : word_even[111:104];
+        interp_s1_sinr1[7:0] <= word_parity[2] ? word_even[103:96] : word_odd[103:96];
+        interp_s1_sinr1[15:8] <= word_parity[6] ? word_even[111:104] : word_odd[111:104];
     end
 
     // The shift has two copies for each I or Q part, one for the aligner and one for
@@ -465,7 +467,7 @@ module interpolator #(
     (* keep *) reg [LANES*52-1:0] interp_s3_carry;
     (* keep *) reg [28:0]         interp_s3_sinr_sum;
     (* keep *) reg [28:0]         interp_s3_sinr_carry;
-    reg [3:0]                     sinr_handover;
+    reg [7:0]                     sinr_handover;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -506,7 +508,7 @@ module interpolator #(
     (* keep *) reg [7:0]          interp_s4_exp;
     (* keep *) reg [LANES*48-1:0] interp_s4_coef;
     (* keep *) reg [28:0]         interp_s4_sinr_total;
-    reg [3:0]                     sinr_shift;
+    reg [7:0]                     sinr_shift;
     reg [63:0]                    sinr_collect;
 
     always @(posedge clk) begin
@@ -541,7 +543,7 @@ module interpolator #(
     // cycle, on the way into the collection. The SINRs are collected in order
     // and handed on with the group's last coefficient, so the output beat can
     // take them until the next subcarrier. Both enables reach 64 bits and have
-    // a copy for every 16.
+    // a copy for each byte.
     wire        sinr_tie = (interp_s4_sinr_total[11:0] == 12'd0);
     wire [16:0] sinr_quotient = {interp_s4_sinr_total[28:13], interp_s4_sinr_total[12] & ~sinr_tie};
     wire [15:0] sinr_next = sinr_quotient[16] ? 16'd0 : sinr_quotient[15:0];
@@ -551,16 +553,28 @@ module interpolator #(
         for (part = 0; part < 4; part = part + 1) begin : gen_sinr
             (* keep *)
             always @(posedge clk) begin
-                sinr_shift[part] <= interp_s3_sinr;
-                sinr_handover[part] <= interp_s2_group_end;
+                sinr_shift[2*part] <= interp_s3_sinr;
+                sinr_handover[2*part] <= interp_s2_group_end;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                sinr_shift[2*part+1] <= interp_s3_sinr;
+                sinr_handover[2*part+1] <= interp_s2_group_end;
             end
 
             always @(posedge clk) begin
-                if (sinr_shift[part]) begin
-                    sinr_collect[16*part +: 16] <= sinr_queue[16*part+16 +: 16];
+                if (sinr_shift[2*part]) begin
+                    sinr_collect[16*part +: 8] <= sinr_queue[16*part+16 +: 8];
                 end
-                if (sinr_handover[part]) begin
-                    sinr_data[16*part +: 16] <= sinr_collect[16*part +: 16];
+                if (sinr_shift[2*part+1]) begin
+                    sinr_collect[16*part+8 +: 8] <= sinr_queue[16*part+24 +: 8];
+                end
+                if (sinr_handover[2*part]) begin
+                    sinr_data[16*part +: 8] <= sinr_collect[16*part +: 8];
+                end
+                if (sinr_handover[2*part+1]) begin
+                    sinr_data[16*part+8 +: 8] <= sinr_collect[16*part+8 +: 8];
                 end
             end
         end
