@@ -24,6 +24,7 @@ Run                       Commit       Stage         WNS (ps)  TNS (ns)  Hold (p
 2026-12-20-signoff-run    b5eba6c      clock tree    +10.1     0         +4.8       n/a       n/a  n/a         138,594  0.6
 2026-12-20-signoff-run    b5eba6c      global route  -50.3     -2.84     -9.4       0         n/a  n/a         138,594  0.6
 2026-12-20-signoff-run    b5eba6c      routed        -45.8     -1.96     -32.3      0         139  18,321      133,601  0.6
+2026-12-20-fanout-copies  6a51cb7      placement     -8.6      -0.127    -19.5      0.099     n/a  20,166      125,908  0.1
 ========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
