@@ -101,6 +101,28 @@ a subcarrier. The unit benches pass: the array (922,481 checks), the Gram unit
 the input and anchor control at two and four lanes (104 each). The model's 49
 tests pass.
 
+With register arrays mapped ahead of synthesis
+-----------------------------------------------
+
+The synthesis script gained ``memory_map`` in ``62c8a29``, after these builds were
+started. We built this RTL once more with that script, to ``make place``. The
+fanout check still passes, with the largest other fanout at 30
+(``u_fp.scale_exp[1]``) and WNS -3.1 ps at placement, but the outline does not
+hold:
+
+=================================  ==========================  ==========================
+Figure, ``memory_map`` script      RTL ``b87f0a5``             This RTL
+=================================  ==========================  ==========================
+synthesized cells                  124,270                     124,397
+cell area in the floorplan         16,220.7 um2                16,247.4 um2
+die                                233.685 x 155.790 um        234.090 x 156.060 um
+=================================  ==========================  ==========================
+
+With that script the frozen RTL leaves only 12 um2 (about 40 flops) before the
+core needs a 562nd row, and the copies here take 27 um2. The outline is fixed at
+RTL freeze, so either the floorplan must hold the frozen die rather than derive it
+from the synthesized area, or the copies must shrink. We did neither here.
+
 Not run
 -------
 
