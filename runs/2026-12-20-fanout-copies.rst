@@ -121,7 +121,9 @@ die                                233.685 x 155.790 um        234.090 x 156.060
 With that script the frozen RTL leaves only 12 um2 (about 40 flops) before the
 core needs a 562nd row, and the copies here take 27 um2. The outline is fixed at
 RTL freeze, so either the floorplan must hold the frozen die rather than derive it
-from the synthesized area, or the copies must shrink. We did neither here.
+from the synthesized area, or the copies must shrink. The floorplan now holds the
+frozen outline of 561 rows (``a8619b6``). In that outline this RTL starts at 54.05%
+utilization, inside the floorplan check's half point around 54%.
 
 Not run
 -------
