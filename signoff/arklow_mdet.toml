@@ -19,7 +19,8 @@ sdc = ["constraints/shift.sdc"]
 # Ports beyond the specification's entries
 # The clocks and resets are driven like every other input. In shift the functional
 # ports keep their functional budgets, so that none is left unconstrained, and in
-# function the scan ports keep the shift mode's driver and load.
+# function the scan ports keep the shift mode's driver and load, and the scan outputs,
+# which nothing samples in function, get their chain's whole period.
 [[timing.port]]
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_L"
@@ -55,6 +56,7 @@ load_ff = 8.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 

@@ -44,11 +44,17 @@ foreach stripe [split_stripes [dict get $by_clock core_clk] $core_chains] chain 
 dict set chains $ring_chain [keep_off_chain_end [loop_order [dict get $by_clock ring_clk] $band_height] $sync_first_stage]
 
 # Stitching
+# Each scan input reaches the first flop of its chain with no logic between, and the
+# first routed run missed hold there by up to 42 ps in shift. The flow's own STA found
+# no path into those SI pins at all, so hold repair never saw them. Five buffers in
+# series after the port buffer (about 45 ps at FF) stand in for that repair, and shift
+# setup has over a nanosecond to spare on these paths.
 set listing [open $build_dir/scan_chains.txt w]
 puts $listing "# chain position instance, from scan_in to scan_out; written by flow/arklow_mdet/scan.tcl"
 foreach chain [lsort -integer [dict keys $chains]] {
     set flops [dict get $chains $chain]
     set in_net [input_port_buffer scan_in\[$chain\] BUFx4_ASAP7_75t_L]
+    set in_net [delay_chain $in_net 5 BUFx2_ASAP7_75t_L [$block findInst scan_in_${chain}_buffer]]
     stitch_chain $flops $in_net scan_out\[$chain\]
     set length 0
     set previous ""

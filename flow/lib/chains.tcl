@@ -177,6 +177,32 @@ proc input_port_buffer {port master} {
     return $net
 }
 
+# Buffers in series after a net's driver, placed beside the given instance; returns
+# the net that the last one drives, which takes over every load of the first
+proc delay_chain {net count master beside} {
+    set block [ord::get_db_block]
+    set loads [$net getITerms]
+    set next $net
+    for {set i 0} {$i < $count} {incr i} {
+        set name "[$net getName]_delay$i"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set out [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm A] connect $next
+        [$buffer findITerm Y] connect $out
+        set box [$beside getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set next $out
+    }
+    foreach iterm $loads {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $next
+        }
+    }
+    return $next
+}
+
 # The RTL ties each scan output low, through a tie cell and buffers. The buffer next to
 # the port is kept as the output buffer and fed from the chain; what led to it from the
 # tie cell is removed once nothing else uses it.
