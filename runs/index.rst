@@ -6,26 +6,30 @@ fast corner once the clock tree is built), in the functional mode, with 5% OCV a
 28 ps setup uncertainty. Cells count standard cells and macros, without taps.
 Figures that rest on the register files' typical-only views are estimates.
 
-========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
-Run                       Commit       Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Cells    SLVT %
-========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
-2026-12-20-lanes (2)      e5f109b      synthesis     n/a       n/a       n/a        n/a       n/a  19,537      132,655  0
-2026-12-20-lanes (4)      e5f109b      synthesis     n/a       n/a       n/a        n/a       n/a  21,424      147,844  0
-2026-12-20-place-ties     uncommitted  global place  -1,181    -547      -19        0.10      n/a  n/a         138,888  0
-2026-12-20-synth-map (1)  uncommitted  synthesis     -165      n/a       n/a        n/a       n/a  17,519      114,890  0
-2026-12-20-synth-map (2)  uncommitted  synthesis     +135      n/a       n/a        n/a       n/a  18,401      122,424  0
-2026-12-20-place-repair   uncommitted  placement     -3.0      -0.012    -18        0.10      n/a  19,869      124,707  0.1
-2026-12-20-place-closed   ca5fe6e      placement     -3.8      -0.052    -18.8      0.099     n/a  20,119      125,994  0.1
-2026-12-20-backend-trial  pre-3614278  clock tree    +9.7      0         +3.7       n/a       n/a  n/a         137,852  0.7
-2026-12-20-backend-trial  pre-3614278  global route  -36.5     -4.95     -17.8      0         n/a  n/a         137,852  0.7
-2026-12-20-back-record    93fceb8      clock tree    +10.2     0         +4.9       n/a       n/a  n/a         139,076  0.6
-2026-12-20-back-record    93fceb8      global route  -60.9     -3.48     -10.0      0         n/a  n/a         139,076  0.6
-2026-12-20-signoff-run    b5eba6c      placement     -4.7      -0.047    -19.4      0.10      n/a  20,157      125,874  0.1
-2026-12-20-signoff-run    b5eba6c      clock tree    +10.1     0         +4.8       n/a       n/a  n/a         138,594  0.6
-2026-12-20-signoff-run    b5eba6c      global route  -50.3     -2.84     -9.4       0         n/a  n/a         138,594  0.6
-2026-12-20-signoff-run    b5eba6c      routed        -45.8     -1.96     -32.3      0         139  18,321      133,601  0.6
-2026-12-20-fanout-copies  6a51cb7      placement     -8.6      -0.127    -19.5      0.099     n/a  20,166      125,908  0.1
-========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
+=========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
+Run                        Commit       Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Cells    SLVT %
+=========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
+2026-12-20-lanes (2)       e5f109b      synthesis     n/a       n/a       n/a        n/a       n/a  19,537      132,655  0
+2026-12-20-lanes (4)       e5f109b      synthesis     n/a       n/a       n/a        n/a       n/a  21,424      147,844  0
+2026-12-20-place-ties      uncommitted  global place  -1,181    -547      -19        0.10      n/a  n/a         138,888  0
+2026-12-20-synth-map (1)   uncommitted  synthesis     -165      n/a       n/a        n/a       n/a  17,519      114,890  0
+2026-12-20-synth-map (2)   uncommitted  synthesis     +135      n/a       n/a        n/a       n/a  18,401      122,424  0
+2026-12-20-place-repair    uncommitted  placement     -3.0      -0.012    -18        0.10      n/a  19,869      124,707  0.1
+2026-12-20-place-closed    ca5fe6e      placement     -3.8      -0.052    -18.8      0.099     n/a  20,119      125,994  0.1
+2026-12-20-backend-trial   pre-3614278  clock tree    +9.7      0         +3.7       n/a       n/a  n/a         137,852  0.7
+2026-12-20-backend-trial   pre-3614278  global route  -36.5     -4.95     -17.8      0         n/a  n/a         137,852  0.7
+2026-12-20-back-record     93fceb8      clock tree    +10.2     0         +4.9       n/a       n/a  n/a         139,076  0.6
+2026-12-20-back-record     93fceb8      global route  -60.9     -3.48     -10.0      0         n/a  n/a         139,076  0.6
+2026-12-20-signoff-run     b5eba6c      placement     -4.7      -0.047    -19.4      0.10      n/a  20,157      125,874  0.1
+2026-12-20-signoff-run     b5eba6c      clock tree    +10.1     0         +4.8       n/a       n/a  n/a         138,594  0.6
+2026-12-20-signoff-run     b5eba6c      global route  -50.3     -2.84     -9.4       0         n/a  n/a         138,594  0.6
+2026-12-20-signoff-run     b5eba6c      routed        -45.8     -1.96     -32.3      0         139  18,321      133,601  0.6
+2026-12-20-second-signoff  075bfcb      placement     -4.7      -0.047    -19.4      0.10      n/a  20,157      125,874  0.1
+2026-12-20-second-signoff  075bfcb      clock tree    +10.1     0         +5.0       n/a       n/a  n/a         139,613  0.6
+2026-12-20-second-signoff  075bfcb      global route  +9.9      0         +5.0       0         n/a  n/a         139,816  0.6
+2026-12-20-second-signoff  185231e      routed        +4.6      0         +0.08      0         0    18,413      134,823  0.7
+2026-12-20-fanout-copies   6a51cb7      placement     -8.6      -0.127    -19.5      0.099     n/a  20,166      125,908  0.1
+=========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
 flat, (2) mapped by module, on the same RTL. The back-end trial ran on the
@@ -37,3 +41,8 @@ figures (extracted parasitics, SS for setup, FF for hold in func). Its DRC count
 is the markers of the kit's deck outside the rules that stock blocks break too, in
 77 of 384 windows; the router's own check found none. Its area is the
 standard-cell area without fill, and its cells are sign-off's placed count.
+
+The second sign-off run's global-route row is after the repair on the global
+routes (-43.5 ps before it). Its routed row has sign-off's figures, after an ECO
+that found nothing to swap. Its DRC count is the deck's markers outside the rules
+that stock blocks break too.

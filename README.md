@@ -15,10 +15,13 @@ planned 52,000 placed cells (`runs/2026-12-20-lanes.rst`).
 
 RTL freeze is declared at commit `b87f0a5` (`runs/2026-12-20-rtl-freeze.rst`):
 the anchor latency of 250 cycles and the output offset of 1,792 cycles are final.
+One RTL change has come since, for the fanout check's report and with the
+latencies unchanged: copies for the 31 registers that drove 32 functional loads
+plus a scan flop (`runs/2026-12-20-fanout-copies.rst`, merged at `bf970f0`).
 
-<img src="runs/2026-12-20-signoff-run-routed.png" alt="Routed layout" width="480">
+<img src="runs/2026-12-20-second-signoff-routed.png" alt="Routed layout" width="480">
 
-The routed block (run `2026-12-20-signoff-run`), supply straps hidden: register
+The routed block (run `2026-12-20-second-signoff`), supply straps hidden: register
 files at the north and south edges, the keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -27,38 +30,40 @@ notes for the top level are `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named. The RTL is the frozen commit `b87f0a5`. The
-sign-off run (`runs/2026-12-20-signoff-run.rst`) was started by `make signoff
-THREADS=8` from a clean clone of `45bfa8d` and restarted at its clock tree with
-the tree fixes of `b5eba6c`, and commits up to `92c9af7` changed no stage that
-had run. Testbench, coverage and mutant figures come from CI's `signoff run --only
-lock,design,bench,coverage,mutants` on `b59dbeb`. The block is **not signed off**.
+Figures come from the runs named. The routed figures are from the second sign-off
+run (`runs/2026-12-20-second-signoff.rst`) on the frozen RTL `b87f0a5`, started
+by `make -j3 signoff THREADS=12 ECO=yes` in a clean clone at `075bfcb`, with the
+ECO stage of `185231e`. Commits after `185231e` (the synthesis change for the
+`rtl` check, the fanout copies, the frozen outline in the floorplan and the scan
+input delays) have not been through a routed run yet. Testbench, coverage and
+mutant figures come from that run's `signoff run` and from CI. The block is **not
+signed off**: shift hold at the scan inputs and the `rtl` check still fail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -4.7 ps, TNS -0.047 ns (ideal clocks) | `2026-12-20-signoff-run` |
+| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -4.7 ps, TNS -0.047 ns (ideal clocks) | `2026-12-20-second-signoff` |
 | Throughput | 64/`LANES` cycles a subcarrier, `LANES` 2 to 4 | 32 cycles, `LANES` = 2 | testbench `workload` |
 | Anchor latency | at most 40 subcarrier times (640 cycles at plan) | 250 cycles, 7.8 subcarrier times | testbench `workload` |
 | Output latency | fixed offset, at most 58 subcarrier times (928 cycles at plan) | 1,792 cycles, 56 subcarrier times, every beat at that offset | testbench `workload` |
-| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 123,732 synthesized, 125,874 placed, 138,594 after the clock tree | `2026-12-20-signoff-run` |
-| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2); 58% after placement repair | `2026-12-20-rtl-freeze` |
-| Keep-out, pins, macros, layers | as the floorplan in the specification | floorplan check passes at placement | `make check` |
-| Vt mix | SLVT at most 35% of cells | 0.6% after routing (785 of 132,746 cells) | `2026-12-20-signoff-run` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
-| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `signoff --only coverage` |
-| Port registers | within 5% of the period of the mean clock arrival | +41.1 ps after the tree (limit 47 ps) | `2026-12-20-port-registers` |
-| Routing | signals on M2 to M7, no violation | detailed route ends with 0 violations (673,599 um) | `2026-12-20-signoff-run` |
-| Routed utilization | regions as DR-6 | 60.4% of the core; west 60.3%, middle 57.0%, east 63.7% | `2026-12-20-signoff-run` |
-| Setup and hold, both modes, routed | met at SS and FF | ECO not run: func setup -45.8 ps (156 endpoints, TNS -1.96 ns), func hold -32.3 ps at FF (19), shift hold -43.3 ps at SS (6, from `scan_in[0]`) | `2026-12-20-signoff-run` |
-| Slew | Liberty limits | 35 pins at 330 ps against 320 ps (`u_interp.word_group`) | `2026-12-20-signoff-run` |
-| Port registers, routed | within 47 ps of the mean | +48.9 ps (`u_axis_in.hmem_wdata[57]`, the flow's STA) | `2026-12-20-signoff-run` |
-| DRC | no class of error beyond a stock block's | 92 M6.W.2 and 47 V7.M7.EN.1 markers at the supply grid's M5 to M8 via stacks, in 77 of 384 windows | `2026-12-20-signoff-run` |
-| LVS, equivalence, gate simulation | pass | pass | `2026-12-20-signoff-run` |
-| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 103.9 mW, of which 77.6 mW in the register files (5.86 mW each from the kit's Liberty, plus the specification's figure) | `2026-12-20-signoff-run` |
-| Static IR drop | within 3% a rail | VDD 50.0%, VSS 16.3%, worst at `u_fbank_o1`, fed at 40 um bumps | `2026-12-20-signoff-run` |
-| Stage balance after routing | 75% to 100% of 913 ps a stage | 7 of 22 stages outside (6 short, `gj_s0` 3 ps over) | `2026-12-20-signoff-run` |
-| Register fanout after routing | at most 32 loads | 31 registers at 33: 32 functional loads and the next scan flop | `2026-12-20-signoff-run` |
-| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-20-signoff-run` |
+| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 123,722 synthesized, 134,823 placed after routing (sign-off's count) | `2026-12-20-second-signoff` |
+| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 53.8% at start, 60.7% routed | `2026-12-20-rtl-freeze` |
+| Keep-out, pins, macros, layers | as the floorplan in the specification | floorplan check passes at placement and after routing | `make check` |
+| Vt mix | SLVT at most 35% of cells | 0.7% after routing (892 of 133,968 cells) | `2026-12-20-second-signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-20-second-signoff` |
+| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-20-second-signoff` |
+| Setup, both modes, routed | met at SS and FF | func +4.6 ps at SS, shift +450.6 ps | `2026-12-20-second-signoff` |
+| Hold, both modes, routed | met at SS, TT and FF | func +0.08 ps at FF, +5.3 ps at TT; shift -41.7 ps at SS (6 endpoints, the scan inputs) | `2026-12-20-second-signoff` |
+| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | passes (flow's STA: +45.1 ps) | `2026-12-20-second-signoff` |
+| Slew, capacitance | Liberty limits | pass | `2026-12-20-second-signoff` |
+| Routing | signals on M2 to M7, no violation | 0 violations, 676,806 um, 1 h 20 min at 12 threads | `2026-12-20-second-signoff` |
+| Routed utilization | regions as DR-6 | 60.7% of the core; west 60.8%, middle 57.1%, east 64.1% | `2026-12-20-second-signoff` |
+| DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,386 markers in the 17 rules that stock blocks break) | `2026-12-20-second-signoff` |
+| LVS, equivalence, gate simulation | pass | pass | `2026-12-20-second-signoff` |
+| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 45.4 mW, of which 19.1 mW in the register files | `2026-12-20-second-signoff` |
+| Static IR drop | within 3% a rail | 2.36% (16.5 mV), fed at 40 um bumps | `2026-12-20-second-signoff` |
+| Stage balance after routing | 75% to 100% of 913 ps a stage | 6 of 22 stages outside, all short | `2026-12-20-second-signoff` |
+| Register fanout after routing | at most 32 loads | 31 registers at 33: 32 functional loads and the next scan flop | `2026-12-20-second-signoff` |
+| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-20-second-signoff` |
 
 ## Status
 
@@ -66,23 +71,27 @@ Closed:
 
 * Specification, interface, integration notes and the review table, with the
   second review's cases (DR2-1, DR2-2) fixed in the RTL and tested.
-* Bit-exact Python model and generated test cases. The numerics case now shows
-  every bit of the reciprocal seed table at the output.
+* Bit-exact Python model and generated test cases. The numerics case shows every
+  bit of the reciprocal seed table at the output.
 * Full-size RTL of every unit and the ten macros, frozen at `b87f0a5` with its
-  latencies final. The fanout copies and the Gram operand change came just before
-  freeze (`runs/2026-12-20-rtl-fanout.rst`).
+  latencies final, and the fanout copies after freeze.
 * Self-checking top-level testbench, ten runs, passing on the RTL, the synthesized
   netlist and the final netlist (sign-off's `bench` and `gatesim`), with 99.9% of
   lines and 99.4% of branches covered. Coverage runs in CI.
 * The whole back end: scan stitching into nine chains that pass the project's
   flush on the final netlist (and fail on a cut link), clock trees with repair in
-  both modes, global and detailed routing with no violation, fill, GDS, LEF, the
-  netlist, SPEF, SDC and Liberty views at SS and FF, each written in its own
-  session.
-* A whole `signoff run` on the routed block (`runs/2026-12-20-signoff-run.rst`,
-  `runs/signoff.csv`). It passes size, structure, placement, grid, macros, equiv,
-  crossings, LVS, gate simulation, power, corners, parasitics and sdc. Every item
-  that fails is listed with its figure in `signoff/pending`.
+  both modes, setup, slew and hold repair on the global routes, detailed routing
+  with no violation, a threshold-voltage ECO that keeps every routed wire, fill,
+  GDS, LEF, the netlist, SPEF, SDC and Liberty views at SS and FF, each written in
+  its own session.
+* The supply grid: M7 straps join M6 to M8, after the first run's M5 to M8 stacks
+  were dropped under half of the M8 straps (VDD 50% drop, and the stacks' DRC
+  markers). IR drop is 2.36% with the register files at the specification's power.
+* Two whole `signoff run`s on the routed block. The second passes size, structure,
+  placement, grid, macros, equiv, crossings, routing, power, IR drop, DRC, LVS,
+  gate simulation, corners, parasitics, clocks (port skew), electrical and goals,
+  and setup in both modes and hold in func at every corner (`runs/signoff.csv`).
+  Its last misses are rows of `signoff/pending`.
 * The project's own checks on the routed database: Vt mix, the routed floorplan
   and utilization, the four-state reset simulation, each seen to fail on a bad
   input, the scan flush, and the stage-balance and fanout checks, which report
@@ -91,36 +100,27 @@ Closed:
 
 Open (the sign-off misses and the own checks' misses are rows of `signoff/pending`):
 
-* Timing ECO: the routed run went to GDS without it, to have a whole sign-off run
-  in the time available. On routed parasitics func setup is -45.8 ps and hold
-  -32.3 ps at FF, shift hold -43.3 ps from `scan_in[0]`, and 35 pins miss the slew
-  limit by 10 ps. A trial of `flow/arklow_mdet/eco.tcl` on the routed database
-  repaired setup to +5.4 ps (188 cells, 81 hold buffers), but its detailed route
-  sweeps the whole die on every pass (1,685 markers after the first, 25 minutes,
-  41 GB) and was stopped unfinished.
-* Static IR drop: 50.0% on VDD and 16.3% on VSS against 3%, worst at the north-east
-  register file, fed at 40 um bumps along the M9 straps. The asymmetry points at
-  the VDD path through the grid, not yet diagnosed. The register files' power is
-  also overstated: their kit Liberty gives each 5.86 mW of clock-pin power, and
-  sign-off adds the specification's 2.5 or 1.5 mW to that, so they draw 77.6 of
-  the 103.9 mW. A view without the kit's power tables, made at build time, would
-  count the specification's figures alone.
-* DRC: 92 M6.W.2 and 47 V7.M7.EN.1 markers where the supply grid's M5 straps
-  connect up to M8 through stacked vias. The likely fix is M7 straps, with via
-  cut pitches that the deck allows.
-* Port registers: after routing, 12 input-stage registers are up to 48.6 ps from
-  the mean clock arrival, against 47.05 ps.
-* Constraints: the `func` SDC gives the scan outputs a false path but no output
-  delay, which leaves them unconstrained and the false path matching nothing.
-* Sign-off's `rtl` check finds 592 registers of the filter product's first stage
-  whose next state differs from the RTL, though equivalence with the synthesized
-  netlist and gate simulation pass. Not yet diagnosed.
-* Stage balance: 7 of 22 stages outside the window after routing. A retiming trial
-  on branch `stages` (`runs/2026-12-20-stage-retiming.rst`) brings that to 6 of 22
-  at placement with the latencies unchanged, and is not merged. The check does not
-  see stage registers that take a port's name.
-* Register fanout: 31 registers drive exactly 33 loads after routing, 32 of them
-  functional and one the next flop of the scan chain. They need one more copy each.
+* Shift hold at the scan inputs: -41.7 ps at SS on 6 endpoints, each the first
+  flop of a chain, fed from its scan input with no logic between. The flow's STA
+  finds no timing path into those SI pins (`report_checks -to` the pin reports
+  none), so hold repair never saw them, and the cause is not understood. Five
+  buffers in series at each scan input (`flow/arklow_mdet/scan.tcl`) now stand in
+  for that repair and have not been through a routed run.
+* Sign-off's `rtl` check: 592 registers pair wrongly by name, because Yosys's
+  memory passes renamed flops (a register array widened eight words to one, a
+  constant lane dropped, a register moved into a table port). Equivalence and gate
+  simulation pass. `memory_map` ahead of `synth` (`a8e86f1`) keeps the RTL's names
+  in a synthesized netlist. The check itself has not run on it.
+* In `func`, sign-off's `sdc` check wanted a budget for the scan outputs, whose
+  output delay the second run's SDC first gave. `signoff/arklow_mdet.toml` now gives
+  it (`eb616eb`). A run of `signoff run --only sdc,constrained,exceptions` on the
+  same database had not ended when this was written.
+* Hold in func has almost no margin: +0.08 ps at FF.
+* Stage balance: 6 of 22 stages outside the window after routing, all of them
+  short. A retiming trial on branch `stages` (`runs/2026-12-20-stage-retiming.rst`)
+  is not merged. The check does not see stage registers that take a port's name.
+* Register fanout: the routed run still has 31 registers at 33 loads. The copies
+  are in the RTL since `bf970f0`, checked at placement only.
 * Three mutants survive: the anchor-latency maximum's bit 14 and the array's
   clock-gate test enable, which no input reaches, and a seed-table case label whose
   mutated netlist is equivalent to the original.
@@ -128,10 +128,12 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
   strong (Gram exponent 9 or more), because the pivot floor of one mantissa LSB is
   then above the identity. This follows the specification and is listed as a
   weakness of the numerics.
-* Detailed routing takes two hours at 8 threads and 37 GB, and the ECO's reroute
-  about as much memory, so neither fits beside a sign-off run on this machine.
-* CI took 20 minutes 52 seconds from a clean clone of `d0c86a0` with an empty
-  HOME, just over the aim of 20.
+* The register files' power in sign-off is the specification's figure alone: the
+  kit's fakeregfile Liberty carries placeholder power (about 5.9 mW a macro), and
+  sign-off reads a copy without it (`make macro-views`). With the kit's figures on
+  top, the first grid trial read 4.27% on VDD and 6.45% on VSS.
+* Detailed routing needs 38.5 GB at 12 threads, so it cannot run beside a sign-off
+  run on this machine.
 
 ## Running it
 
@@ -147,15 +149,19 @@ or an unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its bad input. `make check THREADS=8` runs the flow with
 timing repair and the floorplan check.
 
-`make signoff THREADS=8` rebuilds the block from a clean checkout to GDS and the
-hand-off views (`make views`), runs the project's own checks (scan flush and its
-broken chain, stage balance, register fanout, Vt mix and its bad input, the
+`make -j3 signoff THREADS=12` rebuilds the block from a clean checkout to GDS and
+the hand-off views (`make views`), runs the project's own checks (scan flush and
+its broken chain, stage balance, register fanout, Vt mix and its bad input, the
 routed floorplan, the four-state reset simulation and its bad inputs), and then
-`signoff run signoff/arklow_mdet.toml --record`, whole, in both modes at the slow
-and fast corners. It needs about four hours and 40 GB of memory, most of both in
-detailed routing. `make signoff ECO=no` passes the routed database to fill
-without the timing ECO, as the recorded run did. `make power-sources` rewrites the IR-drop feed points in the
-sign-off configuration from the power grid. Other targets are in the Makefile.
+`signoff run signoff/arklow_mdet.toml --record`, whole, in both modes at the slow,
+typical and fast corners. It needs about four hours and 40 GB of memory, most of
+both in detailed routing. The ECO stage swaps cells on failing paths to their SLVT
+twins and leaves the wires as routed; `ECO_HOLD=yes` in the environment adds hold
+buffers and a detailed route of the whole block, and `make signoff ECO=no` passes
+the routed database to fill without any ECO. `make macro-views` writes the
+register files' Liberty without the kit's placeholder power, which sign-off reads,
+and `make power-sources` rewrites the IR-drop feed points in the sign-off
+configuration from the power grid. Other targets are in the Makefile.
 
 Tools needed: the `signoff` command (the project's sign-off, which no script here
 replaces), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus
