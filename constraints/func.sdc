@@ -47,13 +47,13 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 # Scan ports
 # In function the chain input only reaches scan-mux inputs that scan_en deselects. We
 # bound the input wire to one core period without a hold check. Nothing samples the
-# chain outputs in function, so each gets its chain's whole period with no external delay.
+# chain outputs in function, and they get the functional outputs' budget of 420 ps.
 set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core_arrival -max 0 $core_scan_out
+set_output_delay {*}$core_arrival -max 420 $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
-set_output_delay {*}$ring_arrival -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_arrival -max 420 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[8]}]
 
 # Resets

@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 # The clocks and resets are driven like every other input. In shift the functional
 # ports keep their functional budgets, so that none is left unconstrained, and in
 # function the scan ports keep the shift mode's driver and load, and the scan outputs,
-# which nothing samples in function, get their chain's whole period.
+# which nothing samples in function, get the functional outputs' budget.
 [[timing.port]]
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_L"
@@ -56,7 +56,7 @@ load_ff = 8.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8.0
 
