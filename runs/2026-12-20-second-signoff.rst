@@ -189,8 +189,30 @@ on the flow's STA.
 
 The ``sdc`` miss comes from this run's own fix: the scan outputs got an output
 delay in func, which the ``constrained`` and ``exceptions`` checks wanted, but the
-sign-off configuration gave no budget to compare it with. The configuration now
-gives ``output_ns = [0.0, 0.0]`` for ``scan_*`` in func.
+sign-off configuration gave no budget to compare it with. A budget of [0, 0] ns was
+then refused (sign-off wants the maximum above zero), so the SDC and the
+configuration now give the scan outputs the functional outputs' 420 ps
+(``c27408d``). The flow's STA on this run's database read over 600 ps of setup
+slack on every scan output with no external delay. With that SDC and configuration,
+``signoff run --only sdc,constrained,exceptions,slack`` on the same database
+passed ``sdc`` (once its pending row was gone), ``constrained`` and
+``exceptions``, and ``slack`` kept only the scan-input hold misses::
+
+    PASS  exceptions   3 of 3 items passed, 2208 s
+    PASS  constrained  19 of 19 items passed, 2209 s
+    OPEN  slack        33 of 36 items passed, 1148 s
+
+The ``rtl`` misses are naming alone. Yosys's memory passes widened
+``gram_s2_sum`` from sixteen words to two, dropped a constant bit lane of the filter
+product's first-stage rows (so every higher bit took the next name down) and moved
+an interpolator register into a table's read port. The check pairs registers with
+the RTL by name, so those registers, and every register that reads them, compared
+against the wrong partner. ``memory_map`` ahead of ``synth`` (``a8e86f1``) keeps
+the RTL's names. ``signoff run --only rtl`` on the synthesized netlist of
+``eb616eb`` (which also has the fanout copies), read through a scratch copy of the
+configuration whose database was that netlist's floorplan, passed::
+
+    PASS  rtl          6 of 6 items passed, 1155 s
 
 Not run
 -------

@@ -92,6 +92,12 @@ Closed:
   gate simulation, corners, parasitics, clocks (port skew), electrical and goals,
   and setup in both modes and hold in func at every corner (`runs/signoff.csv`).
   Its last misses are rows of `signoff/pending`.
+* The scan outputs' budget in `func`: the second run's `sdc` check refused an
+  output delay of [0, 0] ns, and with the functional outputs' 420 ps in the SDC and
+  the configuration (`c27408d`), `signoff run --only
+  sdc,constrained,exceptions,slack` on the same routed database passes `sdc`,
+  `constrained` and `exceptions`, and `slack` fails only on the pending shift-hold
+  rows.
 * The project's own checks on the routed database: Vt mix, the routed floorplan
   and utilization, the four-state reset simulation, each seen to fail on a bad
   input, the scan flush, and the stage-balance and fanout checks, which report
@@ -109,12 +115,10 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
 * Sign-off's `rtl` check: 592 registers pair wrongly by name, because Yosys's
   memory passes renamed flops (a register array widened eight words to one, a
   constant lane dropped, a register moved into a table port). Equivalence and gate
-  simulation pass. `memory_map` ahead of `synth` (`a8e86f1`) keeps the RTL's names
-  in a synthesized netlist. The check itself has not run on it.
-* In `func`, sign-off's `sdc` check wanted a budget for the scan outputs, whose
-  output delay the second run's SDC first gave. `signoff/arklow_mdet.toml` now gives
-  it (`eb616eb`). A run of `signoff run --only sdc,constrained,exceptions` on the
-  same database had not ended when this was written.
+  simulation pass. `memory_map` ahead of `synth` (`a8e86f1`) keeps the RTL's names,
+  and `signoff run --only rtl` passed (6 of 6 items) on the synthesized netlist of
+  `eb616eb`, read through a scratch copy of the configuration whose database was
+  that netlist's floorplan. It has not run on a routed block.
 * Hold in func has almost no margin: +0.08 ps at FF.
 * Stage balance: 6 of 22 stages outside the window after routing, all of them
   short. A retiming trial on branch `stages` (`runs/2026-12-20-stage-retiming.rst`)
