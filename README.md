@@ -34,8 +34,10 @@ Figures come from the runs named. The routed figures are from the second sign-of
 run (`runs/2026-12-20-second-signoff.rst`) on the frozen RTL `b87f0a5`, started
 by `make -j3 signoff THREADS=12 ECO=yes` in a clean clone at `075bfcb`, with the
 ECO stage of `185231e`. Commits after `185231e` (the synthesis change for the
-`rtl` check, the fanout copies, the frozen outline in the floorplan and the scan
-input delays) have not been through a routed run yet. Testbench, coverage and
+`rtl` check, the fanout copies, the frozen outline in the floorplan, the scan
+input delays and the scan outputs' budget in `func`) have not been through a
+routed run yet. CI passed on `5f5c5d5` from a clean clone with an empty HOME in
+34 minutes, beside two sign-off runs of single checks. Testbench, coverage and
 mutant figures come from that run's `signoff run` and from CI. The block is **not
 signed off**: shift hold at the scan inputs and the `rtl` check still fail.
 
