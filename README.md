@@ -36,8 +36,8 @@ by `make -j3 signoff THREADS=12 ECO=yes` in a clean clone at `075bfcb`, with the
 ECO stage of `185231e`. Commits after `185231e` (the synthesis change for the
 `rtl` check, the fanout copies, the frozen outline in the floorplan, the scan
 input delays and the scan outputs' budget in `func`) have not been through a
-routed run yet. CI passed on `5f5c5d5` from a clean clone with an empty HOME in
-34 minutes, beside two sign-off runs of single checks. Testbench, coverage and
+routed run yet. CI passed on `382d76e` from a clean clone with an empty HOME in
+26 minutes; later commits change only documents. Testbench, coverage and
 mutant figures come from that run's `signoff run` and from CI. The block is **not
 signed off**: shift hold at the scan inputs and the `rtl` check still fail.
 
