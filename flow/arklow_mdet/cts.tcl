@@ -63,7 +63,11 @@ set fast_cells {*_ASAP7_75t_SL}
 set slvt_share 0.35
 set repair_utilization 70
 set setup_margin 10
-set hold_margin 5
+
+# Hold aims 10 ps above the SDC. The second routed run came out 5 ps under the
+# global-route estimate at FF, and a block's hold reads a few picoseconds worse again
+# in flat timing at the top.
+set hold_margin 10
 set_repair_cells 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
 if {[limit_fast_cells $slvt_share]} {

@@ -10,6 +10,7 @@ file mkdir $reports
 open_stage $build_dir/cts_func.odb
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/constraints/shift.sdc
+free_scan_enable
 set_parasitic_model
 estimate_parasitics -placement
 
@@ -35,6 +36,7 @@ write_stage cts
 # Reports against the SDC alone
 remove_hold_margins
 read_sdc [file dirname $flow_dir]/constraints/shift.sdc
+free_scan_enable
 estimate_parasitics -placement
 
 # Reports

@@ -13,6 +13,9 @@ set output [dict get {func eco_func shift eco} $mode]
 open_stage $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/constraints/$mode.sdc
+if {$mode eq "shift"} {
+    free_scan_enable
+}
 set_parasitic_model
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock M4-$max_routing_layer

@@ -55,7 +55,7 @@ if {[limit_fast_cells 0.35]} {
 }
 set_repair_cells 0
 add_hold_margins func
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 72
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

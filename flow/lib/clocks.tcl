@@ -264,3 +264,13 @@ proc add_hold_margins {mode} {
 proc remove_hold_margins {} {
     unset_clock_uncertainty -hold [get_pins {*.u_ram/rclk *.u_ram/wclk}]
 }
+
+# Scan enable in the flow's shift sessions
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with the SDC's
+# case analysis every register behind a clock gate went untimed in shift, among them
+# the first flop of six chains, and got no hold repair. The flow frees scan_en and
+# leaves its own paths untimed, as sign-off does with scan_en held at 1.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
