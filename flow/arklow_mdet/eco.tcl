@@ -48,6 +48,15 @@ if {$mode eq "func"} {
     }
 }
 
+# Hold by threshold voltage
+# The routed block's last hold misses take the slower twin (SLVT to LVT, LVT to RVT) of
+# the cell with the most setup slack on each path, which again keeps every wire. Only
+# the func session swaps, because the shift SDC does not see func setup.
+if {$mode eq "func"} {
+    set slowed [swap_hold_paths 4 500 3 40]
+    puts "eco: $slowed cells swapped to a slower twin for hold"
+}
+
 # Hold
 # Hold buffers need new wires, and the detailed router sweeps the whole block on each
 # pass, about 25 minutes at 138,000 instances. Hold is repaired ahead of routing with
