@@ -48,6 +48,14 @@ if {$mode eq "func"} {
     }
 }
 
+# Slew by threshold voltage
+# A few long nets of the third run came out of routing over the 320 ps slew limit at
+# SS. Their LVT drivers take the SLVT twin.
+if {$mode eq "func"} {
+    set strengthened [swap_slow_drivers 2 $reports/${output}_slew.txt]
+    puts "eco: $strengthened drivers swapped to SLVT for slew"
+}
+
 # Hold by threshold voltage
 # The routed block's last hold misses take the slower twin (SLVT to LVT, LVT to RVT) of
 # the cell with the most setup slack on each path, which again keeps every wire. Only

@@ -113,3 +113,41 @@ proc swap_hold_paths {rounds path_count margin setup_margin} {
     }
     return $swapped
 }
+
+# Slew repair by threshold voltage alone, for a routed block: the LVT driver of each net
+# with a pin over its slew limit takes its SLVT twin, whose stronger drive keeps the same
+# layout. Returns the number of cells swapped.
+proc swap_slow_drivers {rounds report} {
+    set db [ord::get_db]
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        report_check_types -max_slew -violators > $report
+        set drivers {}
+        set stream [open $report]
+        foreach line [split [read $stream] "\n"] {
+            if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+            if {$pin eq ""} {
+                error "slew repair: pin $name not found"
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set cell [get_cells -of_objects $driver]
+                set master [get_property $cell ref_name]
+                if {![string match *_ASAP7_75t_L $master]} continue
+                set twin [$db findMaster [regsub {_L$} $master _SL]]
+                if {$twin eq "NULL" || [get_lib_cells -quiet */[$twin getName]] eq ""} continue
+                dict set drivers [get_full_name $cell] [list [sta::sta_to_db_inst $cell] $twin]
+            }
+        }
+        close $stream
+        if {![dict size $drivers]} break
+        dict for {name pair} $drivers {
+            lassign $pair inst twin
+            $inst swapMaster $twin
+        }
+        incr swapped [dict size $drivers]
+        puts "slew vt swap round $round: [dict size $drivers] drivers"
+    }
+    report_check_types -max_slew -violators > $report
+    return $swapped
+}
