@@ -29,6 +29,10 @@ Run                        Commit       Stage         WNS (ps)  TNS (ns)  Hold (
 2026-12-20-second-signoff  075bfcb      global route  +9.9      0         +5.0       0         n/a  n/a         139,816  0.6
 2026-12-20-second-signoff  185231e      routed        +4.6      0         +0.08      0         0    18,413      134,823  0.7
 2026-12-20-fanout-copies   6a51cb7      placement     -8.6      -0.127    -19.5      0.099     n/a  20,166      125,908  0.1
+2026-12-20-third-signoff   6c3ab2b      placement     -3.7      -0.017    -19.4      n/a       n/a  20,221      126,584  0.1
+2026-12-20-third-signoff   6c3ab2b      clock tree    +10.5     0         +9.8       n/a       n/a  n/a         143,431  0.6
+2026-12-20-third-signoff   6c3ab2b      global route  +1.1      0         +9.9       0         n/a  n/a         143,815  0.7
+2026-12-20-third-signoff   6c3ab2b      routed        +5.8      0         -1.8       0         0    n/a         n/a      0.8
 =========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -46,3 +50,9 @@ The second sign-off run's global-route row is after the repair on the global
 routes (-43.5 ps before it). Its routed row has sign-off's figures, after an ECO
 that found nothing to swap. Its DRC count is the deck's markers outside the rules
 that stock blocks break too.
+
+The third sign-off run's placement row has no overflow figure because the
+placement log of that run gives none. Its global-route row is after repair (-87.1
+ps before). Its routed row has sign-off's figures after the ECO's 85 SLVT swaps,
+before the hold and slew swaps that came after it; the sign-off run stopped before
+its size count was written, so area and cells are left out.

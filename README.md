@@ -19,9 +19,9 @@ One RTL change has come since, for the fanout check's report and with the
 latencies unchanged: copies for the 31 registers that drove 32 functional loads
 plus a scan flop (`runs/2026-12-20-fanout-copies.rst`, merged at `bf970f0`).
 
-<img src="runs/2026-12-20-second-signoff-routed.png" alt="Routed layout" width="480">
+<img src="runs/2026-12-20-third-signoff-routed.png" alt="Routed layout" width="480">
 
-The routed block (run `2026-12-20-second-signoff`), supply straps hidden: register
+The routed block (run `2026-12-20-third-signoff`), supply straps hidden: register
 files at the north and south edges, the keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -30,42 +30,42 @@ notes for the top level are `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named. The routed figures are from the second sign-off
-run (`runs/2026-12-20-second-signoff.rst`) on the frozen RTL `b87f0a5`, started
-by `make -j3 signoff THREADS=12 ECO=yes` in a clean clone at `075bfcb`, with the
-ECO stage of `185231e`. Commits after `185231e` (the synthesis change for the
-`rtl` check, the fanout copies, the frozen outline in the floorplan, the scan
-input delays and the scan outputs' budget in `func`) have not been through a
-routed run yet. CI passed on `382d76e` from a clean clone with an empty HOME in
-26 minutes; later commits change only documents. Testbench, coverage and
-mutant figures come from that run's `signoff run` and from CI. The block is **not
-signed off**: shift hold at the scan inputs and the `rtl` check still fail.
+Figures come from the runs named. The routed figures are from the third sign-off
+run (`runs/2026-12-20-third-signoff.rst`), started by `make -j3 signoff THREADS=12
+ECO=yes` in a clean clone of `15437cd` with the flow scripts of `6c3ab2b` from the
+clock tree on, on the RTL with the fanout copies. Its `signoff run` finished 21
+checks before it was stopped for memory; routing, clocks, sdc, constrained and
+exceptions come from the second run (`runs/2026-12-20-second-signoff.rst`). The
+ECO's hold and slew swaps (`8cdfaf6`, `9325da5`) were measured on the third run's
+routed database in the flow's STA and have not been through sign-off. The block is
+**not signed off**: func and shift hold at FF (-1.8 ps) and slew at SS (16 pins)
+fail in the third run, and stage balance misses.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -4.7 ps, TNS -0.047 ns (ideal clocks) | `2026-12-20-second-signoff` |
+| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -3.7 ps, TNS -0.017 ns (ideal clocks) | `2026-12-20-third-signoff` |
 | Throughput | 64/`LANES` cycles a subcarrier, `LANES` 2 to 4 | 32 cycles, `LANES` = 2 | testbench `workload` |
 | Anchor latency | at most 40 subcarrier times (640 cycles at plan) | 250 cycles, 7.8 subcarrier times | testbench `workload` |
 | Output latency | fixed offset, at most 58 subcarrier times (928 cycles at plan) | 1,792 cycles, 56 subcarrier times, every beat at that offset | testbench `workload` |
-| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 123,722 synthesized, 134,823 placed after routing (sign-off's count) | `2026-12-20-second-signoff` |
-| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 53.8% at start, 60.7% routed | `2026-12-20-rtl-freeze` |
+| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 124,397 synthesized, 126,584 placed, 143,815 after routing (the flow's count); sign-off's size check passes | `2026-12-20-third-signoff` |
+| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 54.05% at start, 62% routed | `2026-12-20-rtl-freeze`, `2026-12-20-third-signoff` |
 | Keep-out, pins, macros, layers | as the floorplan in the specification | floorplan check passes at placement and after routing | `make check` |
-| Vt mix | SLVT at most 35% of cells | 0.7% after routing (892 of 133,968 cells) | `2026-12-20-second-signoff` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-20-second-signoff` |
-| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-20-second-signoff` |
-| Setup, both modes, routed | met at SS and FF | func +4.6 ps at SS, shift +450.6 ps | `2026-12-20-second-signoff` |
-| Hold, both modes, routed | met at SS, TT and FF | func +0.08 ps at FF, +5.3 ps at TT; shift -41.7 ps at SS (6 endpoints, the scan inputs) | `2026-12-20-second-signoff` |
-| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | passes (flow's STA: +45.1 ps) | `2026-12-20-second-signoff` |
-| Slew, capacitance | Liberty limits | pass | `2026-12-20-second-signoff` |
-| Routing | signals on M2 to M7, no violation | 0 violations, 676,806 um, 1 h 20 min at 12 threads | `2026-12-20-second-signoff` |
-| Routed utilization | regions as DR-6 | 60.7% of the core; west 60.8%, middle 57.1%, east 64.1% | `2026-12-20-second-signoff` |
-| DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,386 markers in the 17 rules that stock blocks break) | `2026-12-20-second-signoff` |
-| LVS, equivalence, gate simulation | pass | pass | `2026-12-20-second-signoff` |
+| Vt mix | SLVT at most 35% of cells | 0.8% after routing (1,055 of 137,956 cells) | `2026-12-20-third-signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-20-third-signoff` |
+| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-20-third-signoff` |
+| Setup, both modes, routed | met at SS and FF | func +5.8 ps at SS, shift +470.4 ps | `2026-12-20-third-signoff` |
+| Hold, both modes, routed | met at SS, TT and FF | -1.8 ps at FF in both modes (6 chain links), +4.0 ps at TT, +11.1 ps at SS; the scan inputs pass; +1.96 ps at FF after the ECO's hold swap in the flow's STA | `2026-12-20-third-signoff` |
+| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | flow's STA +27.3 ps (sign-off's clocks check passed in the second run, not reached in the third) | `2026-12-20-third-signoff` |
+| Slew, capacitance | Liberty limits | 16 pins over the 320 ps slew limit at SS, worst 334.8 ps; none after the ECO's slew swap in the flow's STA | `2026-12-20-third-signoff` |
+| Routing | signals on M2 to M7, no violation | 0 violations from the router, 729,031 um, 1 h 29 min at 12 threads; sign-off's routing check not reached (passed in the second run) | `2026-12-20-third-signoff` |
+| Routed utilization | regions as DR-6 | 62% of the core; the routed floorplan check passes | `2026-12-20-third-signoff` |
+| DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,896 markers in the 17 rules that stock blocks break) | `2026-12-20-third-signoff` |
+| LVS, equivalence, gate simulation | pass | pass | `2026-12-20-third-signoff` |
 | Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 45.4 mW, of which 19.1 mW in the register files | `2026-12-20-second-signoff` |
-| Static IR drop | within 3% a rail | 2.36% (16.5 mV), fed at 40 um bumps | `2026-12-20-second-signoff` |
-| Stage balance after routing | 75% to 100% of 913 ps a stage | 6 of 22 stages outside, all short | `2026-12-20-second-signoff` |
-| Register fanout after routing | at most 32 loads | 31 registers at 33: 32 functional loads and the next scan flop | `2026-12-20-second-signoff` |
-| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-20-second-signoff` |
+| Static IR drop | within 3% a rail | 1.50% on VDD, 2.20% on VSS (15.4 mV), fed at 40 um bumps | `2026-12-20-third-signoff` |
+| Stage balance after routing | 75% to 100% of 913 ps a stage | 5 of 22 stages outside, all short | `2026-12-20-third-signoff` |
+| Register fanout after routing | at most 32 loads | passes | `2026-12-20-third-signoff` |
+| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-20-third-signoff` |
 
 ## Status
 
@@ -89,11 +89,18 @@ Closed:
 * The supply grid: M7 straps join M6 to M8, after the first run's M5 to M8 stacks
   were dropped under half of the M8 straps (VDD 50% drop, and the stacks' DRC
   markers). IR drop is 2.36% with the register files at the specification's power.
-* Two whole `signoff run`s on the routed block. The second passes size, structure,
-  placement, grid, macros, equiv, crossings, routing, power, IR drop, DRC, LVS,
-  gate simulation, corners, parasitics, clocks (port skew), electrical and goals,
-  and setup in both modes and hold in func at every corner (`runs/signoff.csv`).
-  Its last misses are rows of `signoff/pending`.
+* Two whole `signoff run`s on the routed block, and most of a third. The second
+  passes size, structure, placement, grid, macros, equiv, crossings, routing,
+  power, IR drop, DRC, LVS, gate simulation, corners, parasitics, clocks (port
+  skew), electrical and goals, and setup in both modes and hold in func at every
+  corner (`runs/signoff.csv`). The third, on the RTL with the fanout copies,
+  passes the `rtl` check (only its stale pending row fails), shift hold at the
+  scan inputs, IR drop, DRC, LVS, equivalence and gate simulation; its misses are
+  rows of `signoff/pending`.
+* Shift hold at the scan inputs: the flow's shift sessions held `scan_en` at 1,
+  and OpenSTA passes no clock edge through a clock gate whose SE is held, so every
+  gated register went untimed there. The flow now frees `scan_en` in those
+  sessions (`6c3ab2b`), and the third run repaired and passed the scan inputs.
 * The scan outputs' budget in `func`: the second run's `sdc` check refused an
   output delay of [0, 0] ns, and with the functional outputs' 420 ps in the SDC and
   the configuration (`c27408d`), `signoff run --only
@@ -108,25 +115,20 @@ Closed:
 
 Open (the sign-off misses and the own checks' misses are rows of `signoff/pending`):
 
-* Shift hold at the scan inputs: -41.7 ps at SS on 6 endpoints, each the first
-  flop of a chain, fed from its scan input with no logic between. The flow's STA
-  finds no timing path into those SI pins (`report_checks -to` the pin reports
-  none), so hold repair never saw them, and the cause is not understood. Five
-  buffers in series at each scan input (`flow/arklow_mdet/scan.tcl`) now stand in
-  for that repair and have not been through a routed run.
-* Sign-off's `rtl` check: 592 registers pair wrongly by name, because Yosys's
-  memory passes renamed flops (a register array widened eight words to one, a
-  constant lane dropped, a register moved into a table port). Equivalence and gate
-  simulation pass. `memory_map` ahead of `synth` (`a8e86f1`) keeps the RTL's names,
-  and `signoff run --only rtl` passed (6 of 6 items) on the synthesized netlist of
-  `eb616eb`, read through a scratch copy of the configuration whose database was
-  that netlist's floorplan. It has not run on a routed block.
-* Hold in func has almost no margin: +0.08 ps at FF.
-* Stage balance: 6 of 22 stages outside the window after routing, all of them
-  short. A retiming trial on branch `stages` (`runs/2026-12-20-stage-retiming.rst`)
-  is not merged. The check does not see stage registers that take a port's name.
-* Register fanout: the routed run still has 31 registers at 33 loads. The copies
-  are in the RTL since `bf970f0`, checked at placement only.
+* Hold at FF, -1.8 ps on 6 chain links in both modes, and slew at SS, 16 pins
+  over 320 ps (worst 334.8 ps), in the third run. The ECO now swaps cells to
+  their Vt twins for both (`8cdfaf6`, `9325da5`), which keeps every wire: on the
+  third run's routed database the flow's STA reads +1.96 ps of hold and no slew
+  miss after it. That ECO has not been through sign-off.
+* The third run's `signoff run` was stopped for memory after 21 checks, so
+  routing, clocks, sdc, constrained, exceptions and goals were not run on it, and
+  `runs/signoff.csv` still holds the second run.
+* Stage balance: 5 of 22 stages outside the window after routing, all of them
+  short. A second retiming trial on branch `stages2`, on the current RTL with the
+  latencies unchanged, has 1 of 22 outside at placement (`gj_s0` 1 ps over) and
+  passes the ten testbench runs and the unit benches, but brings two interpolator
+  registers to 51 and 53 loads, so it is not merged. The check does not see stage
+  registers that take a port's name.
 * Three mutants survive: the anchor-latency maximum's bit 14 and the array's
   clock-gate test enable, which no input reaches, and a seed-table case label whose
   mutated netlist is equivalent to the original.
@@ -138,8 +140,9 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
   kit's fakeregfile Liberty carries placeholder power (about 5.9 mW a macro), and
   sign-off reads a copy without it (`make macro-views`). With the kit's figures on
   top, the first grid trial read 4.27% on VDD and 6.45% on VSS.
-* Detailed routing needs 38.5 GB at 12 threads, so it cannot run beside a sign-off
-  run on this machine.
+* Detailed routing needs 39 GB at 12 threads and a sign-off run about 20 GB, so
+  neither can run beside the other, or beside a second sign-off run, on this
+  machine.
 
 ## Running it
 
