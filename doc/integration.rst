@@ -61,7 +61,7 @@ Clocks and timing
 
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other. The
 port budgets count from the mean clock arrival at the block's registers, which is
-about 444 ps after the ``core_clk`` pin at SS (clock-tree estimate), so the top's
+about 454 ps after the ``core_clk`` pin at SS in the routed block, so the top's
 tree must arrive at the pin that much ahead of its own registers to meet the
 380 ps input and 420 ps output budgets. In ``shift`` (200 MHz) ``scan_en`` is 1 and
 the nine chains run from ``scan_in[8:0]`` to ``scan_out[8:0]``, eight on
@@ -71,3 +71,9 @@ has only an inverted output), so a chain of odd length inverts its pattern.
 Each anchor's filter is in its bank 250 cycles after the estimate's last beat, and
 each subcarrier's output leaves 1,792 cycles after its last sample beat. Both
 figures are final since RTL freeze.
+
+Hold inside the block is repaired to the SDC with little to spare at FF (a few
+picoseconds after the ECO). Flat timing at the top usually reads a block's
+internal hold a few picoseconds worse than the block alone, so the top should time
+hold flat through the block's netlist and SPEF rather than rely on the Liberty
+view's margins.
