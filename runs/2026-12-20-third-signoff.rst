@@ -46,7 +46,7 @@ Stages
 ==============  ==========  ===============================================================
 Stage           Time        Result
 ==============  ==========  ===============================================================
-synthesis       7 min       124,397 cells (``memory_map`` first, with the fanout copies)
+synthesis       7 min       124,387 cells (``memory_map`` first, with the fanout copies)
 placement       9 min       WNS -3.7 ps, TNS -16.5 ps (ideal clocks), 58%, 126,584 cells
 scan            3 min       9 chains, 1,665 or 1,666 flops on ``core_clk`` and 128 on
                             ``ring_clk``
@@ -152,3 +152,36 @@ hold at FF                  -1.8 ps     +1.96 ps
 pins over the slew limit    16          0
 cells swapped               85 (setup)  +4 (slew), +29 (hold)
 ==========================  ==========  ==========
+
+ECO rerun and sign-off
+----------------------
+
+With both swaps committed (``9325da5``), the ECO and every later stage ran again in
+a clean clone of ``9325da5`` on a copy of this run's build folder, whose content
+stamps kept every stage up to detailed routing (``make -j3 signoff THREADS=12
+ECO=yes``). The ECO gave the same result as the trial: 85 SLVT swaps for setup, 4
+for slew and 29 slower twins for hold. The own checks read as above (stage balance
+5 of 22 outside, the rest pass), and ``signoff run --record`` ran whole:
+
+==========  =======================  =======================
+Mode        Setup, SS / TT / FF      Hold, SS / TT / FF
+==========  =======================  =======================
+func        +5.8 / +244 / +314 ps    +11.1 / +7.4 / +2.0 ps
+shift       +470 / +613 / +691 ps    +11.1 / +7.4 / +2.0 ps
+==========  =======================  =======================
+
+Electrical, clocks, sdc, constrained, exceptions, IR drop (1.50% VDD, 2.20% VSS),
+DRC (0 outside the rules that stock blocks break), LVS, equivalence, gate
+simulation and power pass. ``slack`` and ``rtl`` failed only on pending rows that no
+longer fail, which the clone's configuration still held from the second run (the
+scan-input hold rows and the ``rtl`` naming row). They are removed, and
+``signoff/pending`` now holds only the stage-balance miss.
+
+Its verdict::
+
+    SIGNOFF FAIL arklow_mdet (not signed off): 25 passed; failed: rtl, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Power is 46.2 mW at TT, of which 19.1 mW in the register files, and sign-off counts
+138,822 placed cells (18,741 um2 of standard cells). ``runs/signoff.csv`` is from
+this run. Not run: a ``signoff run`` with the present ``signoff/pending``, and the
+clone's ``lock`` check, which reads N/A outside the project's usual place.

@@ -33,6 +33,7 @@ Run                        Commit       Stage         WNS (ps)  TNS (ns)  Hold (
 2026-12-20-third-signoff   6c3ab2b      clock tree    +10.5     0         +9.8       n/a       n/a  n/a         143,431  0.6
 2026-12-20-third-signoff   6c3ab2b      global route  +1.1      0         +9.9       0         n/a  n/a         143,815  0.7
 2026-12-20-third-signoff   6c3ab2b      routed        +5.8      0         -1.8       0         0    n/a         n/a      0.8
+2026-12-20-third-signoff   9325da5      routed        +5.8      0         +2.0       0         0    18,741      138,822  0.8
 =========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -53,6 +54,7 @@ that stock blocks break too.
 
 The third sign-off run's placement row has no overflow figure because the
 placement log of that run gives none. Its global-route row is after repair (-87.1
-ps before). Its routed row has sign-off's figures after the ECO's 85 SLVT swaps,
-before the hold and slew swaps that came after it; the sign-off run stopped before
-its size count was written, so area and cells are left out.
+ps before). Its first routed row has sign-off's figures after the ECO's 85 SLVT swaps, from a
+sign-off run that stopped before its size count was written, so area and cells are
+left out. The second routed row is the ECO rerun at 9325da5, with the hold and slew
+swaps, and has sign-off's figures.

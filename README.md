@@ -32,14 +32,16 @@ notes for the top level are `doc/integration.rst`.
 
 Figures come from the runs named. The routed figures are from the third sign-off
 run (`runs/2026-12-20-third-signoff.rst`), started by `make -j3 signoff THREADS=12
-ECO=yes` in a clean clone of `15437cd` with the flow scripts of `6c3ab2b` from the
-clock tree on, on the RTL with the fanout copies. Its `signoff run` finished 21
-checks before it was stopped for memory; routing, clocks, sdc, constrained and
-exceptions come from the second run (`runs/2026-12-20-second-signoff.rst`). The
-ECO's hold and slew swaps (`8cdfaf6`, `9325da5`) were measured on the third run's
-routed database in the flow's STA and have not been through sign-off. The block is
-**not signed off**: func and shift hold at FF (-1.8 ps) and slew at SS (16 pins)
-fail in the third run, and stage balance misses.
+ECO=yes` in a clean clone of `15437cd` with an empty build folder and the flow
+scripts of `6c3ab2b` from the clock tree on, on the RTL with the fanout copies. Its
+ECO and every later stage, with `signoff run --record`, ran again at `9325da5` on a
+copy of that build. Every timing, electrical, clock, SDC, IR-drop, DRC, LVS,
+equivalence and gate-simulation check passes there; the run's verdict failed only
+on pending rows of the second run that no longer fail, now removed. CI passed on
+`fab35d6` from a clean clone with an empty HOME in about 30 minutes; later commits
+change only documents and `signoff/pending`. The block is **not signed off**: the
+stage-balance check misses, and no `signoff run` has yet run with the present
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,21 +49,21 @@ fail in the third run, and stage balance misses.
 | Throughput | 64/`LANES` cycles a subcarrier, `LANES` 2 to 4 | 32 cycles, `LANES` = 2 | testbench `workload` |
 | Anchor latency | at most 40 subcarrier times (640 cycles at plan) | 250 cycles, 7.8 subcarrier times | testbench `workload` |
 | Output latency | fixed offset, at most 58 subcarrier times (928 cycles at plan) | 1,792 cycles, 56 subcarrier times, every beat at that offset | testbench `workload` |
-| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 124,397 synthesized, 126,584 placed, 143,815 after routing (the flow's count); sign-off's size check passes | `2026-12-20-third-signoff` |
+| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 124,387 synthesized, 138,822 placed after routing (sign-off's count) | `2026-12-20-third-signoff` |
 | Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 54.05% at start, 62% routed | `2026-12-20-rtl-freeze`, `2026-12-20-third-signoff` |
 | Keep-out, pins, macros, layers | as the floorplan in the specification | floorplan check passes at placement and after routing | `make check` |
 | Vt mix | SLVT at most 35% of cells | 0.8% after routing (1,055 of 137,956 cells) | `2026-12-20-third-signoff` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-20-third-signoff` |
 | RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-20-third-signoff` |
 | Setup, both modes, routed | met at SS and FF | func +5.8 ps at SS, shift +470.4 ps | `2026-12-20-third-signoff` |
-| Hold, both modes, routed | met at SS, TT and FF | -1.8 ps at FF in both modes (6 chain links), +4.0 ps at TT, +11.1 ps at SS; the scan inputs pass; +1.96 ps at FF after the ECO's hold swap in the flow's STA | `2026-12-20-third-signoff` |
-| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | flow's STA +27.3 ps (sign-off's clocks check passed in the second run, not reached in the third) | `2026-12-20-third-signoff` |
-| Slew, capacitance | Liberty limits | 16 pins over the 320 ps slew limit at SS, worst 334.8 ps; none after the ECO's slew swap in the flow's STA | `2026-12-20-third-signoff` |
-| Routing | signals on M2 to M7, no violation | 0 violations from the router, 729,031 um, 1 h 29 min at 12 threads; sign-off's routing check not reached (passed in the second run) | `2026-12-20-third-signoff` |
+| Hold, both modes, routed | met at SS, TT and FF | +2.0 ps at FF, +7.4 ps at TT, +11.1 ps at SS in both modes, the scan inputs included | `2026-12-20-third-signoff` |
+| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | passes (flow's STA: +27.3 ps) | `2026-12-20-third-signoff` |
+| Slew, capacitance | Liberty limits | pass, after the ECO gave 4 drivers of slow nets their SLVT twins | `2026-12-20-third-signoff` |
+| Routing | signals on M2 to M7, no violation | 0 violations from the router, 729,031 um, 1 h 29 min at 12 threads | `2026-12-20-third-signoff` |
 | Routed utilization | regions as DR-6 | 62% of the core; the routed floorplan check passes | `2026-12-20-third-signoff` |
 | DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,896 markers in the 17 rules that stock blocks break) | `2026-12-20-third-signoff` |
 | LVS, equivalence, gate simulation | pass | pass | `2026-12-20-third-signoff` |
-| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 45.4 mW, of which 19.1 mW in the register files | `2026-12-20-second-signoff` |
+| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 46.2 mW, of which 19.1 mW in the register files | `2026-12-20-third-signoff` |
 | Static IR drop | within 3% a rail | 1.50% on VDD, 2.20% on VSS (15.4 mV), fed at 40 um bumps | `2026-12-20-third-signoff` |
 | Stage balance after routing | 75% to 100% of 913 ps a stage | 5 of 22 stages outside, all short | `2026-12-20-third-signoff` |
 | Register fanout after routing | at most 32 loads | passes | `2026-12-20-third-signoff` |
@@ -89,14 +91,14 @@ Closed:
 * The supply grid: M7 straps join M6 to M8, after the first run's M5 to M8 stacks
   were dropped under half of the M8 straps (VDD 50% drop, and the stacks' DRC
   markers). IR drop is 2.36% with the register files at the specification's power.
-* Two whole `signoff run`s on the routed block, and most of a third. The second
-  passes size, structure, placement, grid, macros, equiv, crossings, routing,
-  power, IR drop, DRC, LVS, gate simulation, corners, parasitics, clocks (port
-  skew), electrical and goals, and setup in both modes and hold in func at every
-  corner (`runs/signoff.csv`). The third, on the RTL with the fanout copies,
-  passes the `rtl` check (only its stale pending row fails), shift hold at the
-  scan inputs, IR drop, DRC, LVS, equivalence and gate simulation; its misses are
-  rows of `signoff/pending`.
+* Three whole `signoff run`s on the routed block. The third, on the RTL with the
+  fanout copies, passes setup and hold in both modes at every corner, slew and
+  capacitance, clocks, sdc, constrained, exceptions, IR drop, DRC, LVS,
+  equivalence, gate simulation, power and the `rtl` check (`runs/signoff.csv`).
+  Its verdict failed only on the second run's pending rows, which no longer fail.
+* Hold and slew left by routing are repaired on the routed database by Vt swaps
+  that keep every wire: a slower twin on each path within 3 ps of hold, and the
+  SLVT twin for the driver of a net over its slew limit.
 * Shift hold at the scan inputs: the flow's shift sessions held `scan_en` at 1,
   and OpenSTA passes no clock edge through a clock gate whose SE is held, so every
   gated register went untimed there. The flow now frees `scan_en` in those
@@ -115,14 +117,10 @@ Closed:
 
 Open (the sign-off misses and the own checks' misses are rows of `signoff/pending`):
 
-* Hold at FF, -1.8 ps on 6 chain links in both modes, and slew at SS, 16 pins
-  over 320 ps (worst 334.8 ps), in the third run. The ECO now swaps cells to
-  their Vt twins for both (`8cdfaf6`, `9325da5`), which keeps every wire: on the
-  third run's routed database the flow's STA reads +1.96 ps of hold and no slew
-  miss after it. That ECO has not been through sign-off.
-* The third run's `signoff run` was stopped for memory after 21 checks, so
-  routing, clocks, sdc, constrained, exceptions and goals were not run on it, and
-  `runs/signoff.csv` still holds the second run.
+* Hold at FF has 2.0 ps of margin. A top that times the block flat will read a
+  few picoseconds less (`doc/integration.rst`).
+* No `signoff run` has yet run with the present `signoff/pending`, which holds
+  only the stage-balance miss.
 * Stage balance: 5 of 22 stages outside the window after routing, all of them
   short. A second retiming trial on branch `stages2`, on the current RTL with the
   latencies unchanged, has 1 of 22 outside at placement (`gj_s0` 1 ps over) and
