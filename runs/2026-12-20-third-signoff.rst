@@ -183,5 +183,7 @@ Its verdict::
 
 Power is 46.2 mW at TT, of which 19.1 mW in the register files, and sign-off counts
 138,822 placed cells (18,741 um2 of standard cells). ``runs/signoff.csv`` is from
-this run. Not run: a ``signoff run`` with the present ``signoff/pending``, and the
+this run. With the stale rows removed, ``signoff run --only rtl,slack`` on the same routed
+database passes both (6 of 6 and 36 of 36 items). Not run with the present
+``signoff/pending``: the other checks, which had no pending row to go stale, and the
 clone's ``lock`` check, which reads N/A outside the project's usual place.

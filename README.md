@@ -39,9 +39,9 @@ copy of that build. Every timing, electrical, clock, SDC, IR-drop, DRC, LVS,
 equivalence and gate-simulation check passes there; the run's verdict failed only
 on pending rows of the second run that no longer fail, now removed. CI passed on
 `fab35d6` from a clean clone with an empty HOME in about 30 minutes; later commits
-change only documents and `signoff/pending`. The block is **not signed off**: the
-stage-balance check misses, and no `signoff run` has yet run with the present
-`signoff/pending`.
+change only documents and `signoff/pending`. With those rows removed, `signoff run --only
+rtl,slack` on the same database passes both. The block is **not signed off**: the
+stage-balance check misses.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,8 +119,9 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
 
 * Hold at FF has 2.0 ps of margin. A top that times the block flat will read a
   few picoseconds less (`doc/integration.rst`).
-* No `signoff run` has yet run with the present `signoff/pending`, which holds
-  only the stage-balance miss.
+* No whole `signoff run` has yet run with the present `signoff/pending`, which
+  holds only the stage-balance miss; `rtl` and `slack`, the checks whose rows went
+  stale, pass with it on the third run's database.
 * Stage balance: 5 of 22 stages outside the window after routing, all of them
   short. A second retiming trial on branch `stages2`, on the current RTL with the
   latencies unchanged, has 1 of 22 outside at placement (`gj_s0` 1 ps over) and
