@@ -38,8 +38,8 @@ ECO and every later stage, with `signoff run --record`, ran again at `9325da5` o
 copy of that build. Every timing, electrical, clock, SDC, IR-drop, DRC, LVS,
 equivalence and gate-simulation check passes there; the run's verdict failed only
 on pending rows of the second run that no longer fail, now removed. CI passed on
-`fab35d6` from a clean clone with an empty HOME in about 30 minutes; later commits
-change only documents and `signoff/pending`. With those rows removed, `signoff run --only
+`0f004b6` from a clean clone with an empty HOME in 24 minutes; later commits change
+only documents. With those rows removed, `signoff run --only
 rtl,slack` on the same database passes both. The block is **not signed off**: the
 stage-balance check misses.
 
