@@ -187,3 +187,19 @@ this run. With the stale rows removed, ``signoff run --only rtl,slack`` on the s
 database passes both (6 of 6 and 36 of 36 items). Not run with the present
 ``signoff/pending``: the other checks, which had no pending row to go stale, and the
 clone's ``lock`` check, which reads N/A outside the project's usual place.
+
+Whole run with the present pending rows
+---------------------------------------
+
+On 2026-12-21 ``signoff run signoff/arklow_mdet.toml --record`` ran whole once more
+from the checkout of ``e76aa86``, whose RTL, constraints and configuration match
+``9325da5``, with its build folder pointed at the same routed database and with
+``signoff/pending`` holding only the stage-balance row. It took 53 minutes. The
+``lock`` check, N/A in the clone, passes here (2 of 2), and every other check
+passes, with the same figures as above; ``runs/signoff.csv`` came out unchanged.
+Its verdict::
+
+    SIGNOFF PASS arklow_mdet: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own stage-balance check still misses on this database (5 of 22
+stages outside, its pending row); sign-off does not judge it.

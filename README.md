@@ -37,11 +37,13 @@ scripts of `6c3ab2b` from the clock tree on, on the RTL with the fanout copies. 
 ECO and every later stage, with `signoff run --record`, ran again at `9325da5` on a
 copy of that build. Every timing, electrical, clock, SDC, IR-drop, DRC, LVS,
 equivalence and gate-simulation check passes there; the run's verdict failed only
-on pending rows of the second run that no longer fail, now removed. CI passed on
-`0f004b6` from a clean clone with an empty HOME in 24 minutes; later commits change
-only documents. With those rows removed, `signoff run --only
-rtl,slack` on the same database passes both. The block is **not signed off**: the
-stage-balance check misses.
+on pending rows of the second run that no longer fail, now removed. With those
+rows removed, `signoff run --record` ran whole again from the checkout of
+`e76aa86` on the same routed database and gave **SIGNOFF PASS** (28 checks passed,
+the `lock` check among them; `runs/signoff.csv` unchanged). CI passed on `0f004b6`
+from a clean clone with an empty HOME in 24 minutes; later commits change only
+documents. The project's own stage-balance check still misses on that database
+(its row in `signoff/pending`), which sign-off does not judge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -95,7 +97,8 @@ Closed:
   fanout copies, passes setup and hold in both modes at every corner, slew and
   capacitance, clocks, sdc, constrained, exceptions, IR drop, DRC, LVS,
   equivalence, gate simulation, power and the `rtl` check (`runs/signoff.csv`).
-  Its verdict failed only on the second run's pending rows, which no longer fail.
+  Its verdict failed only on the second run's pending rows, which no longer fail;
+  run whole again with those rows removed, its verdict is SIGNOFF PASS.
 * Hold and slew left by routing are repaired on the routed database by Vt swaps
   that keep every wire: a slower twin on each path within 3 ps of hold, and the
   SLVT twin for the driver of a net over its slew limit.
@@ -119,9 +122,6 @@ Open (the sign-off misses and the own checks' misses are rows of `signoff/pendin
 
 * Hold at FF has 2.0 ps of margin. A top that times the block flat will read a
   few picoseconds less (`doc/integration.rst`).
-* No whole `signoff run` has yet run with the present `signoff/pending`, which
-  holds only the stage-balance miss; `rtl` and `slack`, the checks whose rows went
-  stale, pass with it on the third run's database.
 * Stage balance: 5 of 22 stages outside the window after routing, all of them
   short. A second retiming trial on branch `stages2`, on the current RTL with the
   latencies unchanged, has 1 of 22 outside at placement (`gj_s0` 1 ps over) and
