@@ -585,8 +585,8 @@ Port                     Dir   Width  Meaning
 ``coef_last``            in    1      ends the sum
 ``coef_exp``             in    8      ``ec``, taken with ``coef_last``
 ``coef``                 in    48     ``c[l][a]`` twice
-``symbol_valid``         out   1      pulse, 3 cycles after ``coef_last``
-``symbol``               out   32     ``x[l]``, valid with ``symbol_valid``
+``lane_s3_valid``        out   1      pulse, 3 cycles after ``coef_last``
+``lane_s3_symbol``       out   32     ``x[l]``, valid with ``lane_s3_valid``
 =======================  ====  =====  ==========================================================
 
 ``csr`` (parameter ``LANES``)
@@ -655,7 +655,9 @@ Registers in arithmetic pipelines are named ``<unit>_s<N>_<name>``, with the
 prefixes ``gram``, ``gj``, ``gj_recip``, ``fp``, ``interp`` and ``lane``, so that
 the stage-balance script can group them. In the interpolator and the lanes they
 carry ``(* keep *)``, so that the flat netlist names them after themselves
-rather than after a port they drive.
+rather than after a port they drive. That holds only for a register that is
+also read inside its module. Synthesis names a register that drives nothing but
+a port after the port, so the lane's stage 3 registers are its output ports.
 
 A variable-base part-select is never written on the left of an assignment. A
 slot chosen by a signal is written through a decoded enable for each slot

@@ -15,8 +15,8 @@ module eq_lane (
     input         coef_last,
     input  [7:0]  coef_exp,
     input  [47:0] coef,
-    output        symbol_valid,
-    output [31:0] symbol
+    output reg        lane_s3_valid,
+    output reg [31:0] lane_s3_symbol
 );
 
     // Radix-4 Booth digit {neg, two, one} of three multiplier bits
@@ -62,17 +62,20 @@ module eq_lane (
 
     // Six partial-product rows of one real product. The sign of each row is
     // inverted and made up for in the constant row, and the +1 of a negative
-    // row rides in the low end of the next row.
-    function automatic [167:0] product_rows(input [11:0] multiplicand, input [17:0] digits);
-        reg [12:0] part;
+    // row rides in the low end of the next row. Bits 6:0 and 12:7 of every row
+    // are steered by their own copy of the digits.
+    function automatic [167:0] product_rows(input [11:0] multiplicand, input [17:0] digits_low, input [17:0] digits_high);
+        reg [12:0] part_low;
+        reg [12:0] part_high;
         reg [27:0] row;
         integer k;
         begin
             for (k = 0; k < 6; k = k + 1) begin
-                part = partial(multiplicand, digits[3*k +: 3]);
-                row = {15'd0, ~part[12], part[11:0]} << (2 * k);
+                part_low = partial(multiplicand, digits_low[3*k +: 3]);
+                part_high = partial(multiplicand, digits_high[3*k +: 3]);
+                row = {15'd0, ~part_high[12], part_high[11:7], part_low[6:0]} << (2 * k);
                 if (k > 0) begin
-                    row[2*k-2] = digits[3*k-1];
+                    row[2*k-2] = digits_low[3*k-1];
                 end
                 product_rows[28*k +: 28] = row;
             end
@@ -91,12 +94,12 @@ module eq_lane (
     localparam [27:0] ROW_BIAS = 28'd0 - 28'hAAA000;
 
     // Clock gate. Pipeline registers carry keep so that the flat netlist
-    // names them after themselves rather than after a port they drive.
+    // names them after themselves. The stage 3 registers are the outputs, because
+    // synthesis names a register that only drives a port after that port.
     wire gclk;
     wire busy;
     (* keep *) reg lane_s1_valid;
     (* keep *) reg lane_s2_valid;
-    (* keep *) reg lane_s3_valid;
 
     assign busy = sample_valid | coef_valid | lane_s1_valid | lane_s2_valid | lane_s3_valid;
 
@@ -108,51 +111,46 @@ module eq_lane (
         .gclk(gclk)
     );
 
-    // The Booth digits of the sample are registered here, next to the
-    // multipliers, once for each of the four products, because every digit
-    // steers a whole partial-product row. Each copy is its own process, so
-    // synthesis keeps them apart.
-    reg [71:0] digit_copy;
+    // The sample is registered here, next to the multipliers, and Booth-encoded
+    // in stage 1. Each of the four products has two copies, one for the low and
+    // one for the high bits of its rows, because a sample bit steers two digits.
+    // Each copy is its own process, so synthesis keeps them apart.
+    reg [95:0] sample_copy;
 
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[17:0] <= booth_encode(sample[11:0]);
-    end
-
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[35:18] <= booth_negate(booth_encode(sample[23:12]));
-    end
-
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[53:36] <= booth_encode(sample[11:0]);
-    end
-
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[71:54] <= booth_encode(sample[23:12]);
-    end
+    genvar copy;
+    generate
+        for (copy = 0; copy < 8; copy = copy + 1) begin : gen_sample_copy
+            (* keep *)
+            always @(posedge gclk) begin
+                sample_copy[12*copy +: 12] <= sample[12*((copy / 2) % 2) +: 12];
+            end
+        end
+    endgenerate
 
     // Multiplier rows: re = cr*yr - ci*yi, im = cr*yi + ci*yr. The coefficient
-    // comes twice, one copy for each tree.
-    wire [17:0] re_tree_yr = digit_copy[17:0];
-    wire [17:0] re_tree_yi = digit_copy[35:18];
-    wire [17:0] im_tree_yr = digit_copy[53:36];
-    wire [17:0] im_tree_yi = digit_copy[71:54];
-    wire [167:0] re_rows_a = product_rows(coef[11:0], re_tree_yr);
-    wire [167:0] re_rows_b = product_rows(coef[23:12], re_tree_yi);
-    wire [167:0] im_rows_a = product_rows(coef[35:24], im_tree_yi);
-    wire [167:0] im_rows_b = product_rows(coef[47:36], im_tree_yr);
+    // comes twice, one copy for each tree. The digits are kept as nets between
+    // the encoders and the rows.
+    (* keep *) wire [17:0] re_tree_yr_low = booth_encode(sample_copy[11:0]);
+    (* keep *) wire [17:0] re_tree_yr_high = booth_encode(sample_copy[23:12]);
+    (* keep *) wire [17:0] re_tree_yi_low = booth_negate(booth_encode(sample_copy[35:24]));
+    (* keep *) wire [17:0] re_tree_yi_high = booth_negate(booth_encode(sample_copy[47:36]));
+    (* keep *) wire [17:0] im_tree_yr_low = booth_encode(sample_copy[59:48]);
+    (* keep *) wire [17:0] im_tree_yr_high = booth_encode(sample_copy[71:60]);
+    (* keep *) wire [17:0] im_tree_yi_low = booth_encode(sample_copy[83:72]);
+    (* keep *) wire [17:0] im_tree_yi_high = booth_encode(sample_copy[95:84]);
+    wire [167:0] re_rows_a = product_rows(coef[11:0], re_tree_yr_low, re_tree_yr_high);
+    wire [167:0] re_rows_b = product_rows(coef[23:12], re_tree_yi_low, re_tree_yi_high);
+    wire [167:0] im_rows_a = product_rows(coef[35:24], im_tree_yi_low, im_tree_yi_high);
+    wire [167:0] im_rows_b = product_rows(coef[47:36], im_tree_yr_low, im_tree_yr_high);
 
     // The two last +1 bits share the constant row through a half adder
-    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, re_tree_yr[17] & re_tree_yi[17], re_tree_yr[17] ^ re_tree_yi[17]} << 10);
-    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, im_tree_yi[17] & im_tree_yr[17], im_tree_yi[17] ^ im_tree_yr[17]} << 10);
+    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, re_tree_yr_low[17] & re_tree_yi_low[17], re_tree_yr_low[17] ^ re_tree_yi_low[17]} << 10);
+    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, im_tree_yi_low[17] & im_tree_yr_low[17], im_tree_yi_low[17] ^ im_tree_yr_low[17]} << 10);
 
     wire [363:0] re_rows = {re_bias_row, re_rows_b, re_rows_a};
     wire [363:0] im_rows = {im_bias_row, im_rows_b, im_rows_a};
 
-    // Stage 1: thirteen rows to two in five carry-save levels
+    // Stage 1: Booth digits, then thirteen rows to two in five carry-save levels
     wire [55:0] tree_sum;
     wire [55:0] tree_carry;
     (* keep *) reg [55:0] lane_s1_sum;
@@ -214,7 +212,6 @@ module eq_lane (
     // copy for every seven bits
     wire [55:0] restart;
 
-    genvar copy;
     generate
         for (copy = 0; copy < 8; copy = copy + 1) begin : gen_first_copy
             (* keep *)
@@ -266,7 +263,6 @@ module eq_lane (
     // with one guard bit below it. Each shift collects the bits that fall out
     // below the guard into the sticky bit.
     wire [31:0] scaled;
-    (* keep *) reg [31:0] lane_s3_symbol;
     wire [26:0] too_high = 27'h7ffffff << lane_s1_scale;
 
     generate
@@ -318,8 +314,5 @@ module eq_lane (
             lane_s3_valid <= lane_s2_valid;
         end
     end
-
-    assign symbol_valid = lane_s3_valid;
-    assign symbol = lane_s3_symbol;
 
 endmodule

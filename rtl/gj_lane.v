@@ -121,9 +121,21 @@ module gj_lane (
         .sum(sum_im2)
     );
 
+    // The leading-zero count of the larger part starts here, on the one's
+    // complement of both parts, with the first two spans of its smear
+    wire [35:0] smeared2;
+
+    gj_smear #(
+        .WIDTH(36),
+        .SPAN_LIMIT(4)
+    ) u_smear2 (
+        .value((sum_re2[35:0] ^ {36{sum_re2[36]}}) | (sum_im2[35:0] ^ {36{sum_im2[36]}})),
+        .smeared(smeared2)
+    );
+
     reg [36:0] gj_s2_re;
     reg [36:0] gj_s2_im;
-    reg [5:0]  gj_s2_sign;
+    reg [35:0] gj_s2_smear;
     reg [9:0]  gj_s2_exp;
     reg        gj_s2_handoff;
 
@@ -131,32 +143,23 @@ module gj_lane (
     always @(posedge clk) begin
         gj_s2_re <= sum_re2;
         gj_s2_im <= sum_im2;
+        gj_s2_smear <= smeared2;
         gj_s2_exp <= {gj_s1_exp[8], gj_s1_exp} + 10'd19;
         gj_s2_handoff <= gj_s1_handoff;
     end
 
-    // The signs again, for each third of the magnitudes of the leading-zero count
-    genvar part;
-    generate
-        for (part = 0; part < 3; part = part + 1) begin : gen_sign_copy
-            (* keep *)
-            always @(posedge clk) begin
-                gj_s2_sign[2*part +: 2] <= {sum_im2[36], sum_re2[36]};
-            end
-        end
-    endgenerate
-
-    // Stage 3: leading-zero count of the larger part. A hand-off pass shifts
-    // by 19 - (ev - x) instead; past 18 the entry rounds to zero.
+    // Stage 3: rest of the leading-zero count, and the product's exponent. A
+    // hand-off pass shifts by 19 - (ev - x) instead; past 18 the entry rounds to
+    // zero.
     wire [35:0] smeared3;
     wire [5:0]  leading3;
     wire        empty3;
 
     gj_smear #(
-        .WIDTH(36)
+        .WIDTH(36),
+        .SPAN_FIRST(4)
     ) u_smear3 (
-        .value((gj_s2_re[35:0] ^ {{12{gj_s2_sign[4]}}, {12{gj_s2_sign[2]}}, {12{gj_s2_sign[0]}}}) |
-               (gj_s2_im[35:0] ^ {{12{gj_s2_sign[5]}}, {12{gj_s2_sign[3]}}, {12{gj_s2_sign[1]}}})),
+        .value(gj_s2_smear),
         .smeared(smeared3)
     );
 
@@ -169,20 +172,36 @@ module gj_lane (
         .empty(empty3)
     );
 
+    // A hand-off pass ends with exponent 0 and is never zeroed by it
+    wire [5:0] shift3;
+    wire [9:0] exp_full3;
+    wire       zero3;
+
+    assign shift3 = gj_s2_handoff ? gj_s2_exp[5:0] : leading3;
+    assign exp_full3 = gj_s2_exp - {4'd0, shift3};
+    assign zero3 = (gj_s2_handoff ? gj_s2_exp[9] | (gj_s2_exp == 10'd0) : empty3) | ($signed(exp_full3) < -10'sd127);
+
     reg [36:0] gj_s3_re;
     reg [36:0] gj_s3_im;
-    reg [5:0]  gj_s3_shift;
-    reg [35:0] gj_s3_part_shift;
-    reg        gj_s3_empty;
-    reg [9:0]  gj_s3_exp;
+    reg [47:0] gj_s3_part_shift;
+    reg [7:0]  gj_s3_exp;
+    reg [1:0]  gj_s3_zero;
 
-    // The shift again for each third of each part, because every bit steers a
-    // level of the shifter
+    // The shift again for each quarter of each part, because every bit steers a
+    // level of the shifter, and the zero flag once for each part
+    genvar part;
     generate
-        for (part = 0; part < 6; part = part + 1) begin : gen_shift_copy
+        for (part = 0; part < 8; part = part + 1) begin : gen_shift_copy
             (* keep *)
             always @(posedge clk) begin
-                gj_s3_part_shift[6*part +: 6] <= gj_s2_handoff ? gj_s2_exp[5:0] : leading3;
+                gj_s3_part_shift[6*part +: 6] <= shift3;
+            end
+        end
+
+        for (part = 0; part < 2; part = part + 1) begin : gen_product_zero
+            (* keep *)
+            always @(posedge clk) begin
+                gj_s3_zero[part] <= zero3;
             end
         end
     endgenerate
@@ -191,14 +210,7 @@ module gj_lane (
     always @(posedge clk) begin
         gj_s3_re <= gj_s2_re;
         gj_s3_im <= gj_s2_im;
-        gj_s3_exp <= gj_s2_exp;
-        if (gj_s2_handoff) begin
-            gj_s3_shift <= gj_s2_exp[5:0];
-            gj_s3_empty <= gj_s2_exp[9] | (gj_s2_exp == 10'd0);
-        end else begin
-            gj_s3_shift <= leading3;
-            gj_s3_empty <= empty3;
-        end
+        gj_s3_exp <= zero3 ? EXP_ZERO : ($signed(exp_full3) > 10'sd127 ? 8'd127 : exp_full3[7:0]);
     end
 
     // Stage 4: normalizing shift, round half to even, and the alignment of
@@ -207,27 +219,26 @@ module gj_lane (
     wire [36:0] shifted_im4;
     wire [17:0] mant_re4;
     wire [17:0] mant_im4;
-    wire [9:0]  exp_full4;
-    wire        zero4;
     wire [7:0]  exp4;
 
-    // Left shift by levels, bits 12:0, 24:13 and 36:25 of every level each steered
-    // by their own copy of the shift
-    function automatic [36:0] shift_left(input [36:0] value, input [17:0] shift);
+    // Left shift by levels, bits 9:0, 18:10, 27:19 and 36:28 of every level each
+    // steered by their own copy of the shift
+    function automatic [36:0] shift_left(input [36:0] value, input [23:0] shift);
         reg [36:0] shifted;
         begin
             shift_left = value;
             for (int level = 0; level < 6; level = level + 1) begin
                 shifted = shift_left << (1 << level);
-                shift_left = {shift[12+level] ? shifted[36:25] : shift_left[36:25],
-                              shift[6+level] ? shifted[24:13] : shift_left[24:13],
-                              shift[level] ? shifted[12:0] : shift_left[12:0]};
+                shift_left = {shift[18+level] ? shifted[36:28] : shift_left[36:28],
+                              shift[12+level] ? shifted[27:19] : shift_left[27:19],
+                              shift[6+level] ? shifted[18:10] : shift_left[18:10],
+                              shift[level] ? shifted[9:0] : shift_left[9:0]};
             end
         end
     endfunction
 
-    assign shifted_re4 = shift_left(gj_s3_re, gj_s3_part_shift[17:0]);
-    assign shifted_im4 = shift_left(gj_s3_im, gj_s3_part_shift[35:18]);
+    assign shifted_re4 = shift_left(gj_s3_re, gj_s3_part_shift[23:0]);
+    assign shifted_im4 = shift_left(gj_s3_im, gj_s3_part_shift[47:24]);
 
     gj_round u_round4_re (
         .top(shifted_re4[36:18]),
@@ -241,10 +252,7 @@ module gj_lane (
         .mant(mant_im4)
     );
 
-    // A hand-off pass ends with exponent 0 and is never zeroed by it
-    assign exp_full4 = gj_s3_exp - {4'd0, gj_s3_shift};
-    assign zero4 = gj_s3_empty | ($signed(exp_full4) < -10'sd127);
-    assign exp4 = zero4 ? EXP_ZERO : ($signed(exp_full4) > 10'sd127 ? 8'd127 : exp_full4[7:0]);
+    assign exp4 = gj_s3_exp;
 
     // A zero product carries exponent -128, so the entry sets the alignment
     wire [7:0] a_exp4;
@@ -273,8 +281,8 @@ module gj_lane (
     reg [29:0] gj_s4_shift_p;
     reg [3:0]  gj_s4_fill;
 
-    wire [17:0] product_re4 = zero4 ? 18'd0 : mant_re4;
-    wire [17:0] product_im4 = zero4 ? 18'd0 : mant_im4;
+    wire [17:0] product_re4 = gj_s3_zero[0] ? 18'd0 : mant_re4;
+    wire [17:0] product_im4 = gj_s3_zero[1] ? 18'd0 : mant_im4;
 
     // The signs again, shifted into the aligned operands
     (* keep *)
@@ -378,8 +386,8 @@ module gj_lane (
         end
     endgenerate
 
-    // Stage 6: leading-zero count of the difference. The exponent follows from it
-    // in stage 7, beside the normalizing shift.
+    // Stage 6: leading-zero count of the difference, and the exponent that follows
+    // from it, which stage 7 saturates
     wire [23:0] smeared6;
     wire [4:0]  leading6;
     wire        empty6;
@@ -404,17 +412,28 @@ module gj_lane (
 
     assign shift6 = gj_s5_forced ? 5'd1 : leading6;
 
+    wire [9:0] exp_full6;
+
+    gj_add #(
+        .WIDTH(10)
+    ) u_exp6 (
+        .a({gj_s5_top[8], gj_s5_top}),
+        .b(~{5'd0, shift6}),
+        .carry_in(1'b1),
+        .sum(exp_full6)
+    );
+
     reg [24:0] gj_s6_re;
     reg [24:0] gj_s6_im;
-    reg [34:0] gj_s6_shift;
-    reg [8:0]  gj_s6_top;
+    reg [29:0] gj_s6_shift;
+    reg [9:0]  gj_s6_exp;
     reg [2:0]  gj_s6_empty;
     reg        gj_s6_forced;
 
     always @(posedge clk) begin
         gj_s6_re <= gj_s5_re;
         gj_s6_im <= gj_s5_im;
-        gj_s6_top <= gj_s5_top;
+        gj_s6_exp <= exp_full6;
         gj_s6_forced <= gj_s5_forced;
     end
 
@@ -429,9 +448,9 @@ module gj_lane (
         end
     endgenerate
 
-    // The shift once for each third of each part and once for the exponent
+    // The shift once for each third of each part
     generate
-        for (part = 0; part < 7; part = part + 1) begin : gen_normalize_copy
+        for (part = 0; part < 6; part = part + 1) begin : gen_normalize_copy
             (* keep *)
             always @(posedge clk) begin
                 gj_s6_shift[5*part +: 5] <= shift6;
@@ -481,13 +500,10 @@ module gj_lane (
     assign mant_re7 = gj_s6_forced & (gj_s6_re[24] ^ gj_s6_re[23]) ? (gj_s6_re[24] ? 18'h20000 : 18'h1ffff) : rounded_re7;
     assign mant_im7 = gj_s6_forced & (gj_s6_im[24] ^ gj_s6_im[23]) ? (gj_s6_im[24] ? 18'h20000 : 18'h1ffff) : rounded_im7;
 
-    // Exponent of the normalized difference
-    wire [9:0] exp_full7;
     wire       small7;
     wire [2:0] zero7;
 
-    assign exp_full7 = {gj_s6_top[8], gj_s6_top} - {5'd0, gj_s6_shift[34:30]};
-    assign small7 = $signed(exp_full7) < -10'sd127;
+    assign small7 = $signed(gj_s6_exp) < -10'sd127;
     assign zero7 = gj_s6_empty | {3{small7}};
 
     reg [17:0] gj_s7_re;
@@ -497,7 +513,7 @@ module gj_lane (
     always @(posedge clk) begin
         gj_s7_re <= zero7[0] ? 18'd0 : mant_re7;
         gj_s7_im <= zero7[1] ? 18'd0 : mant_im7;
-        gj_s7_exp <= zero7[2] ? EXP_ZERO : ($signed(exp_full7) > 10'sd127 ? 8'd127 : exp_full7[7:0]);
+        gj_s7_exp <= zero7[2] ? EXP_ZERO : ($signed(gj_s6_exp) > 10'sd127 ? 8'd127 : gj_s6_exp[7:0]);
     end
 
     assign result = {gj_s7_exp, gj_s7_im, gj_s7_re};

@@ -383,32 +383,58 @@ module gj_recip (
         .reduced(product_rows2)
     );
 
-    reg [34:0] gj_recip_s2_sum;
-    reg [34:0] gj_recip_s2_carry;
+    // The 17 bits below the quotient are added here for their carry. Half an LSB
+    // is already added, so a tie shows as zero low bits. A sum of two rows is zero
+    // exactly when every bit's carry in would be the half-sum bit, so the tie needs
+    // no carries. Stage 3 joins its two halves.
+    wire [34:0] sum_row2 = product_rows2[0 +: 35];
+    wire [34:0] carry_row2 = product_rows2[35 +: 35];
+    wire        low_carry2;
+    wire [16:0] tie_bits2;
 
-    always @(posedge clk) begin
-        gj_recip_s2_sum <= product_rows2[0 +: 35];
-        gj_recip_s2_carry <= product_rows2[35 +: 35];
-    end
-
-    // Stage 3: divide by 2**17, round half to even, clamp to 17 bits. With
-    // half an LSB already added, a tie shows as zero low bits and is rounded
-    // back down to even by clearing the result's LSB.
-    wire [34:0] biased3;
-    wire [17:0] rounded3;
-    wire        tie3;
+    // Only the carry of the low sum is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16:0] low_sum2;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     gj_add #(
-        .WIDTH(35)
+        .WIDTH(18)
+    ) u_add2 (
+        .a({1'b0, sum_row2[16:0]}),
+        .b({1'b0, carry_row2[16:0]}),
+        .carry_in(1'b0),
+        .sum({low_carry2, low_sum2})
+    );
+
+    assign tie_bits2 = (sum_row2[16:0] ^ carry_row2[16:0]) ^ {sum_row2[15:0] | carry_row2[15:0], 1'b0};
+
+    reg [17:0] gj_recip_s2_sum;
+    reg [17:0] gj_recip_s2_carry;
+    reg        gj_recip_s2_low_carry;
+    reg [1:0]  gj_recip_s2_tie;
+
+    always @(posedge clk) begin
+        gj_recip_s2_sum <= sum_row2[34:17];
+        gj_recip_s2_carry <= carry_row2[34:17];
+        gj_recip_s2_low_carry <= low_carry2;
+        gj_recip_s2_tie <= {tie_bits2[16:9] == 8'd0, tie_bits2[8:0] == 9'd0};
+    end
+
+    // Stage 3: divide by 2**17, round half to even, clamp to 17 bits. A tie is
+    // rounded back down to even by clearing the result's LSB.
+    wire [17:0] biased3;
+    wire [17:0] rounded3;
+
+    gj_add #(
+        .WIDTH(18)
     ) u_add3 (
         .a(gj_recip_s2_sum),
         .b(gj_recip_s2_carry),
-        .carry_in(1'b0),
+        .carry_in(gj_recip_s2_low_carry),
         .sum(biased3)
     );
 
-    assign tie3 = biased3[16:0] == 17'd0;
-    assign rounded3 = {biased3[34:18], biased3[17] & ~tie3};
+    assign rounded3 = {biased3[17:1], biased3[0] & ~(&gj_recip_s2_tie)};
 
     reg [16:0] gj_recip_s3_r;
 

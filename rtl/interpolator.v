@@ -266,7 +266,7 @@ module interpolator #(
         end
     endgenerate
 
-    // Stage 1: compare exponents and sort the anchors by exponent. Only the
+    // Stage 1: compare exponents and pick the anchor with the larger one. Only the
     // anchor with the smaller exponent is shifted, so each part has a single
     // aligner. A held request compares anchor 0 with itself. Pipeline
     // registers carry keep so that the flat netlist names them after
@@ -304,8 +304,9 @@ module interpolator #(
     (* keep *) reg [1:0]          interp_s1_hold;
     (* keep *) reg                interp_s1_swap;
     (* keep *) reg [7:0]          interp_s1_exp;
-    (* keep *) reg [LANES*24-1:0] interp_s1_larger;
-    (* keep *) reg [LANES*24-1:0] interp_s1_smaller;
+    (* keep *) reg [LANES*24-1:0] interp_s1_even;
+    (* keep *) reg [LANES*24-1:0] interp_s1_odd;
+    (* keep *) reg [6*LANES-1:0]  interp_s1_odd_larger;
     (* keep *) reg [LANES*16-1:0] interp_s1_shift;
     (* keep *) reg [15:0]         interp_s1_sinr0;
     (* keep *) reg [15:0]         interp_s1_sinr1;
@@ -323,8 +324,8 @@ module interpolator #(
         interp_s1_offset <= word_offset;
         interp_s1_swap <= ~anchor0_larger;
         interp_s1_exp <= anchor0_larger ? exp0 : exp1;
-        interp_s1_larger <= odd_larger ? layers_odd : layers_even;
-        interp_s1_smaller <= odd_larger ? layers_even : layers_odd;
+        interp_s1_even <= layers_even;
+        interp_s1_odd <= layers_odd;
         interp_s1_sinr0[7:0] <= word_parity[1] ? word_odd[103:96] : word_even[103:96];
         interp_s1_sinr0[15:8] <= word_parity[5] ? word_odd[111:104] : word_even[111:104];
         interp_s1_sinr1[7:0] <= word_parity[2] ? word_even[103:96] : word_odd[103:96];
@@ -342,6 +343,16 @@ module interpolator #(
             end
         end
 
+        // The anchor order once for each I or Q part of the larger, and once for
+        // each half part of the smaller, because synthesis merges the smaller's
+        // multiplexers into the aligner behind them
+        for (part = 0; part < 6 * LANES; part = part + 1) begin : gen_order_copy
+            (* keep *)
+            always @(posedge clk) begin
+                interp_s1_odd_larger[part] <= odd_larger;
+            end
+        end
+
         // The hold clears the weights, a copy for the coefficients and one for the SINR
         for (part = 0; part < 2; part = part + 1) begin : gen_hold_copy
             (* keep *)
@@ -351,9 +362,22 @@ module interpolator #(
         end
     endgenerate
 
-    // Stage 2: align the smaller anchor. The coefficients are formed as
-    // larger + w*(aligned - larger), so when anchor 0 is the aligned one the
-    // weight becomes 4096 - wd. Every multiplier has its own weight copy.
+    // Stage 2: sort the anchors and align the smaller one. The coefficients are
+    // formed as larger + w*(aligned - larger), so when anchor 0 is the aligned one
+    // the weight becomes 4096 - wd. Every multiplier has its own weight copy.
+    (* keep *) wire [LANES*24-1:0] larger;
+    (* keep *) wire [LANES*24-1:0] smaller;
+
+    generate
+        for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_sort
+            assign larger[12*part +: 12] = interp_s1_odd_larger[part] ? interp_s1_odd[12*part +: 12] : interp_s1_even[12*part +: 12];
+        end
+
+        for (part = 0; part < 4 * LANES; part = part + 1) begin : gen_sort_half
+            assign smaller[6*part +: 6] = interp_s1_odd_larger[2*LANES+part] ? interp_s1_even[6*part +: 6] : interp_s1_odd[6*part +: 6];
+        end
+    endgenerate
+
     wire [11:0] offset_wd = offset_weight(interp_s1_offset);
     wire [12:0] coef_wd = interp_s1_swap ? 13'd4096 - {1'b0, offset_wd} : {1'b0, offset_wd};
     wire [20:0] coef_digits = interp_s1_hold[0] ? 21'd0 : booth_weight(coef_wd);
@@ -362,7 +386,7 @@ module interpolator #(
 
     generate
         for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_align
-            assign aligned_next[12*part +: 12] = align(interp_s1_smaller[12*part +: 12], interp_s1_shift[8*part +: 4], interp_s1_shift[8*part+4 +: 4]);
+            assign aligned_next[12*part +: 12] = align(smaller[12*part +: 12], interp_s1_shift[8*part +: 4], interp_s1_shift[8*part+4 +: 4]);
         end
     endgenerate
 
@@ -392,7 +416,7 @@ module interpolator #(
         interp_s2_sinr <= interp_s1_sinr;
         interp_s2_group_end <= interp_s1_group_end;
         interp_s2_exp <= interp_s1_exp;
-        interp_s2_larger <= interp_s1_larger;
+        interp_s2_larger <= larger;
         interp_s2_aligned <= aligned_next;
         interp_s2_sinr_base <= interp_s1_sinr0;
         interp_s2_sinr_difference <= {1'b0, interp_s1_sinr1} - {1'b0, interp_s1_sinr0};
@@ -403,7 +427,7 @@ module interpolator #(
         for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_sign_copy
             (* keep *)
             always @(posedge clk) begin
-                interp_s2_larger_sign[part] <= interp_s1_larger[12*part+11];
+                interp_s2_larger_sign[part] <= larger[12*part+11];
                 interp_s2_aligned_sign[part] <= aligned_next[12*part+11];
             end
         end
@@ -427,7 +451,8 @@ module interpolator #(
         end
     endgenerate
 
-    // Stage 3: difference, partial products, carry-save tree
+    // Stage 3: difference, partial products, carry-save tree. The SINR's tree stops
+    // two levels short, and stage 4 finishes it.
     wire [LANES*52-1:0] coef_sum;
     wire [LANES*52-1:0] coef_carry;
 
@@ -455,8 +480,6 @@ module interpolator #(
     wire [57:0]  sinr_level1_c = compress29(sinr_tree_rows[174 +: 29], sinr_tree_rows[203 +: 29], sinr_tree_rows[232 +: 29]);
     wire [57:0]  sinr_level2_a = compress29(sinr_level1_a[28:0], sinr_level1_a[57:29], sinr_level1_b[28:0]);
     wire [57:0]  sinr_level2_b = compress29(sinr_level1_b[57:29], sinr_level1_c[28:0], sinr_level1_c[57:29]);
-    wire [57:0]  sinr_level3 = compress29(sinr_level2_a[28:0], sinr_level2_a[57:29], sinr_level2_b[28:0]);
-    wire [57:0]  sinr_level4 = compress29(sinr_level3[28:0], sinr_level3[57:29], sinr_level2_b[57:29]);
 
     (* keep *) reg                interp_s3_valid;
     (* keep *) reg                interp_s3_first;
@@ -465,8 +488,7 @@ module interpolator #(
     (* keep *) reg [7:0]          interp_s3_exp;
     (* keep *) reg [LANES*52-1:0] interp_s3_sum;
     (* keep *) reg [LANES*52-1:0] interp_s3_carry;
-    (* keep *) reg [28:0]         interp_s3_sinr_sum;
-    (* keep *) reg [28:0]         interp_s3_sinr_carry;
+    (* keep *) reg [115:0]        interp_s3_sinr_rows;
     reg [7:0]                     sinr_handover;
 
     always @(posedge clk) begin
@@ -481,8 +503,7 @@ module interpolator #(
         interp_s3_exp <= interp_s2_exp;
         interp_s3_sum <= coef_sum;
         interp_s3_carry <= coef_carry;
-        interp_s3_sinr_sum <= sinr_level4[28:0];
-        interp_s3_sinr_carry <= sinr_level4[57:29];
+        interp_s3_sinr_rows <= {sinr_level2_b, sinr_level2_a};
     end
 
     // Stage 4: carry-propagate add, round half to even, saturate. The half was
@@ -507,9 +528,18 @@ module interpolator #(
     (* keep *) reg                interp_s4_last;
     (* keep *) reg [7:0]          interp_s4_exp;
     (* keep *) reg [LANES*48-1:0] interp_s4_coef;
-    (* keep *) reg [28:0]         interp_s4_sinr_total;
+    (* keep *) reg [15:0]         interp_s4_sinr;
     reg [7:0]                     sinr_shift;
     reg [63:0]                    sinr_collect;
+
+    // The SINR tree ends here with its last two levels, and the SINR is rounded
+    // right after its add, like the coefficients. The half was added in the tree,
+    // and a negative result saturates to zero.
+    wire [57:0] sinr_level3 = compress29(interp_s3_sinr_rows[0 +: 29], interp_s3_sinr_rows[29 +: 29], interp_s3_sinr_rows[58 +: 29]);
+    wire [57:0] sinr_level4 = compress29(sinr_level3[28:0], sinr_level3[57:29], interp_s3_sinr_rows[87 +: 29]);
+    wire [28:0] sinr_total = sinr_level4[28:0] + sinr_level4[57:29];
+    wire        sinr_tie = (sinr_total[11:0] == 12'd0);
+    wire [16:0] sinr_quotient = {sinr_total[28:13], sinr_total[12] & ~sinr_tie};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -520,7 +550,7 @@ module interpolator #(
         interp_s4_first <= interp_s3_first;
         interp_s4_last <= interp_s3_last;
         interp_s4_exp <= interp_s3_exp;
-        interp_s4_sinr_total <= interp_s3_sinr_sum + interp_s3_sinr_carry;
+        interp_s4_sinr <= sinr_quotient[16] ? 16'd0 : sinr_quotient[15:0];
     end
 
     // Each lane's coefficient has two copies, one for each of its multiplier
@@ -539,15 +569,10 @@ module interpolator #(
         end
     endgenerate
 
-    // The SINR has time to spare, so its rounding follows the add in the next
-    // cycle, on the way into the collection. The SINRs are collected in order
-    // and handed on with the group's last coefficient, so the output beat can
-    // take them until the next subcarrier. Both enables reach 64 bits and have
-    // a copy for each byte.
-    wire        sinr_tie = (interp_s4_sinr_total[11:0] == 12'd0);
-    wire [16:0] sinr_quotient = {interp_s4_sinr_total[28:13], interp_s4_sinr_total[12] & ~sinr_tie};
-    wire [15:0] sinr_next = sinr_quotient[16] ? 16'd0 : sinr_quotient[15:0];
-    wire [79:0] sinr_queue = {sinr_next, sinr_collect};
+    // The SINRs are collected in order and handed on with the group's last
+    // coefficient, so the output beat can take them until the next subcarrier.
+    // Both enables reach 64 bits and have a copy for each byte.
+    wire [79:0] sinr_queue = {interp_s4_sinr, sinr_collect};
 
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_sinr

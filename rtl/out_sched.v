@@ -287,8 +287,8 @@ module out_sched #(
                 .coef_last(coef_last),
                 .coef_exp(coef_exp),
                 .coef(coef_data[48*lane +: 48]),
-                .symbol_valid(lane_symbol_valid[lane]),
-                .symbol(lane_symbols[32*lane +: 32])
+                .lane_s3_valid(lane_symbol_valid[lane]),
+                .lane_s3_symbol(lane_symbols[32*lane +: 32])
             );
         end
     endgenerate
