@@ -579,7 +579,8 @@ The record queue holds five RBs. The lanes are the instances
 Port                     Dir   Width  Meaning
 =======================  ====  =====  ==========================================================
 ``sample_valid``         in    1      a sample for this cycle
-``sample``               in    24     ``y[a]``
+``sample_pair``          in    48     ``y[a]`` and ``y[a+1]``, one sample-buffer word
+``sample_high``          in    1      ``y[a+1]`` is this cycle's sample
 ``coef_valid``           in    1      from the interpolator
 ``coef_first``           in    1      restarts the sum
 ``coef_last``            in    1      ends the sum

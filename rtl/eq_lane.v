@@ -9,7 +9,8 @@ module eq_lane (
     input         rst,
     input         scan_en,
     input         sample_valid,
-    input  [23:0] sample,
+    input  [47:0] sample_pair,
+    input         sample_high,
     input         coef_valid,
     input         coef_first,
     input         coef_last,
@@ -62,20 +63,17 @@ module eq_lane (
 
     // Six partial-product rows of one real product. The sign of each row is
     // inverted and made up for in the constant row, and the +1 of a negative
-    // row rides in the low end of the next row. Bits 6:0 and 12:7 of every row
-    // are steered by their own copy of the digits.
-    function automatic [167:0] product_rows(input [11:0] multiplicand, input [17:0] digits_low, input [17:0] digits_high);
-        reg [12:0] part_low;
-        reg [12:0] part_high;
+    // row rides in the low end of the next row.
+    function automatic [167:0] product_rows(input [11:0] multiplicand, input [17:0] digits);
+        reg [12:0] part;
         reg [27:0] row;
         integer k;
         begin
             for (k = 0; k < 6; k = k + 1) begin
-                part_low = partial(multiplicand, digits_low[3*k +: 3]);
-                part_high = partial(multiplicand, digits_high[3*k +: 3]);
-                row = {15'd0, ~part_high[12], part_high[11:7], part_low[6:0]} << (2 * k);
+                part = partial(multiplicand, digits[3*k +: 3]);
+                row = {15'd0, ~part[12], part[11:0]} << (2 * k);
                 if (k > 0) begin
-                    row[2*k-2] = digits_low[3*k-1];
+                    row[2*k-2] = digits[3*k-1];
                 end
                 product_rows[28*k +: 28] = row;
             end
@@ -111,46 +109,53 @@ module eq_lane (
         .gclk(gclk)
     );
 
-    // The sample is registered here, next to the multipliers, and Booth-encoded
-    // in stage 1. Each of the four products has two copies, one for the low and
-    // one for the high bits of its rows, because a sample bit steers two digits.
-    // Each copy is its own process, so synthesis keeps them apart.
-    reg [95:0] sample_copy;
+    // Both samples of the beat are registered here, next to the multipliers, with
+    // the two I parts below the two Q parts. Stage 1 picks the lane's sample and
+    // Booth-encodes it once for both trees. The pick has a copy for each six bits.
+    reg [47:0] pair_held;
+    reg [3:0]  high_copy;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : gen_sample_copy
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_high_copy
             (* keep *)
             always @(posedge gclk) begin
-                sample_copy[12*copy +: 12] <= sample[12*((copy / 2) % 2) +: 12];
+                high_copy[copy] <= sample_high;
             end
         end
     endgenerate
 
+    always @(posedge gclk) begin
+        pair_held <= {sample_pair[47:36], sample_pair[23:12], sample_pair[35:24], sample_pair[11:0]};
+    end
+
+    wire [11:0] sample_re;
+    wire [11:0] sample_im;
+
+    assign sample_re[5:0] = high_copy[0] ? pair_held[17:12] : pair_held[5:0];
+    assign sample_re[11:6] = high_copy[1] ? pair_held[23:18] : pair_held[11:6];
+    assign sample_im[5:0] = high_copy[2] ? pair_held[41:36] : pair_held[29:24];
+    assign sample_im[11:6] = high_copy[3] ? pair_held[47:42] : pair_held[35:30];
+
     // Multiplier rows: re = cr*yr - ci*yi, im = cr*yi + ci*yr. The coefficient
     // comes twice, one copy for each tree. The digits are kept as nets between
     // the encoders and the rows.
-    (* keep *) wire [17:0] re_tree_yr_low = booth_encode(sample_copy[11:0]);
-    (* keep *) wire [17:0] re_tree_yr_high = booth_encode(sample_copy[23:12]);
-    (* keep *) wire [17:0] re_tree_yi_low = booth_negate(booth_encode(sample_copy[35:24]));
-    (* keep *) wire [17:0] re_tree_yi_high = booth_negate(booth_encode(sample_copy[47:36]));
-    (* keep *) wire [17:0] im_tree_yr_low = booth_encode(sample_copy[59:48]);
-    (* keep *) wire [17:0] im_tree_yr_high = booth_encode(sample_copy[71:60]);
-    (* keep *) wire [17:0] im_tree_yi_low = booth_encode(sample_copy[83:72]);
-    (* keep *) wire [17:0] im_tree_yi_high = booth_encode(sample_copy[95:84]);
-    wire [167:0] re_rows_a = product_rows(coef[11:0], re_tree_yr_low, re_tree_yr_high);
-    wire [167:0] re_rows_b = product_rows(coef[23:12], re_tree_yi_low, re_tree_yi_high);
-    wire [167:0] im_rows_a = product_rows(coef[35:24], im_tree_yi_low, im_tree_yi_high);
-    wire [167:0] im_rows_b = product_rows(coef[47:36], im_tree_yr_low, im_tree_yr_high);
+    (* keep *) wire [17:0] digits_re = booth_encode(sample_re);
+    (* keep *) wire [17:0] digits_im = booth_encode(sample_im);
+    wire [17:0] digits_minus_im = booth_negate(digits_im);
+    wire [167:0] re_rows_a = product_rows(coef[11:0], digits_re);
+    wire [167:0] re_rows_b = product_rows(coef[23:12], digits_minus_im);
+    wire [167:0] im_rows_a = product_rows(coef[35:24], digits_im);
+    wire [167:0] im_rows_b = product_rows(coef[47:36], digits_re);
 
     // The two last +1 bits share the constant row through a half adder
-    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, re_tree_yr_low[17] & re_tree_yi_low[17], re_tree_yr_low[17] ^ re_tree_yi_low[17]} << 10);
-    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, im_tree_yi_low[17] & im_tree_yr_low[17], im_tree_yi_low[17] ^ im_tree_yr_low[17]} << 10);
+    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, digits_re[17] & digits_minus_im[17], digits_re[17] ^ digits_minus_im[17]} << 10);
+    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, digits_im[17] & digits_re[17], digits_im[17] ^ digits_re[17]} << 10);
 
     wire [363:0] re_rows = {re_bias_row, re_rows_b, re_rows_a};
     wire [363:0] im_rows = {im_bias_row, im_rows_b, im_rows_a};
 
-    // Stage 1: Booth digits, then thirteen rows to two in five carry-save levels
+    // Stage 1: pick, Booth digits, then thirteen rows to two in five carry-save levels
     wire [55:0] tree_sum;
     wire [55:0] tree_carry;
     (* keep *) reg [55:0] lane_s1_sum;
@@ -233,9 +238,11 @@ module eq_lane (
         end
     endgenerate
 
-    // Stage 2: exact accumulation over the antennas
+    // Stage 2: exact accumulation over the antennas, and the overflow check of
+    // each new sum. The check of the last sum uses its own scale, because the
+    // scale is taken with the last coefficient.
     (* keep *) reg [55:0] lane_s2_acc;
-    (* keep *) reg [1:0]  lane_s2_sign;
+    (* keep *) reg [1:0]  lane_s2_overflow;
 
     wire [27:0] acc_next_low = (~restart[27:0] & lane_s2_acc[27:0]) + lane_s1_sum[27:0] + lane_s1_carry[27:0];
     wire [27:0] acc_next_high = (~restart[55:28] & lane_s2_acc[55:28]) + lane_s1_sum[55:28] + lane_s1_carry[55:28];
@@ -253,17 +260,18 @@ module eq_lane (
         lane_s2_acc <= {acc_next_high, acc_next_low};
     end
 
-    // The signs again, for the magnitudes of the overflow check
-    (* keep *)
+    wire [26:0] too_high = 27'h7ffffff << lane_s1_scale;
+    wire [27:0] magnitude_low = acc_next_low ^ {28{acc_next_low[27]}};
+    wire [27:0] magnitude_high = acc_next_high ^ {28{acc_next_high[27]}};
+
     always @(posedge gclk) begin
-        lane_s2_sign <= {acc_next_high[27], acc_next_low[27]};
+        lane_s2_overflow <= {|(magnitude_high[26:0] & too_high), |(magnitude_low[26:0] & too_high)};
     end
 
     // Stage 3: scale, round half to even, saturate. The window holds acc * 2**15
     // with one guard bit below it. Each shift collects the bits that fall out
     // below the guard into the sticky bit.
     wire [31:0] scaled;
-    wire [26:0] too_high = 27'h7ffffff << lane_s1_scale;
 
     generate
         for (part = 0; part < 2; part = part + 1) begin : gen_scale
@@ -271,8 +279,7 @@ module eq_lane (
             wire [63:0] extended = {{20{acc[27]}}, acc, 16'd0};
             wire [5:0]  coarse = lane_s1_coarse[6*part +: 6];
             wire [7:0]  fine = lane_s1_fine[8*part +: 8];
-            wire [27:0] magnitude = acc ^ {28{lane_s2_sign[part]}};
-            wire        overflow = |(magnitude[26:0] & too_high);
+            wire        overflow = lane_s2_overflow[part];
             reg  [23:0] window;
             reg  [16:0] result;
             reg         sticky;

@@ -504,6 +504,8 @@ module filter_product (
     // occurs on a row that is all zero or rounds to zero.
     reg signed [9:0] scale_term [0:3];
     reg [7:0]        scale_exp;
+    reg [7:0]        scale_exp_copy;
+    reg [7:0]        scale_next;
     reg [5:0]        bit_length [0:3];
     reg signed [9:0] larger_low;
     reg signed [9:0] larger_high;
@@ -522,9 +524,17 @@ module filter_product (
         larger_low = scale_term[1] > scale_term[0] ? scale_term[1] : scale_term[0];
         larger_high = scale_term[3] > scale_term[2] ? scale_term[3] : scale_term[2];
         largest_term = larger_high > larger_low ? larger_high : larger_low;
-        for (int l = 0; l < 4; l = l + 1) begin
-            row_shift[l] = 10'($signed(scale_exp)) - 10'($signed(row_exp[8*l +: 8])) + 10'sd14;
+        if (largest_term > 10'sd127) begin
+            scale_next = 8'd127;
+        end else if (largest_term < -10'sd128) begin
+            scale_next = 8'h80;
+        end else begin
+            scale_next = largest_term[7:0];
         end
+        row_shift[0] = 10'($signed(scale_exp)) - 10'($signed(row_exp[0 +: 8])) + 10'sd14;
+        row_shift[1] = 10'($signed(scale_exp)) - 10'($signed(row_exp[8 +: 8])) + 10'sd14;
+        row_shift[2] = 10'($signed(scale_exp_copy)) - 10'($signed(row_exp[16 +: 8])) + 10'sd14;
+        row_shift[3] = 10'($signed(scale_exp_copy)) - 10'($signed(row_exp[24 +: 8])) + 10'sd14;
     end
 
     always @(posedge gclk) begin
@@ -538,13 +548,17 @@ module filter_product (
                 scale_shift[l] <= row_shift[l][5:0];
             end
         end
-        if (largest_term > 10'sd127) begin
-            scale_exp <= 8'd127;
-        end else if (largest_term < -10'sd128) begin
-            scale_exp <= 8'h80;
-        end else begin
-            scale_exp <= largest_term[7:0];
-        end
+    end
+
+    // The exponent once for the bank word and rows 0 and 1, and once for rows 2 and 3
+    (* keep *)
+    always @(posedge gclk) begin
+        scale_exp <= scale_next;
+    end
+
+    (* keep *)
+    always @(posedge gclk) begin
+        scale_exp_copy <= scale_next;
     end
 
     // Rounding of one entry: divide by 2**(shift - 10), half to even, saturate to 12 bits.

@@ -122,12 +122,12 @@ module gj_lane (
     );
 
     // The leading-zero count of the larger part starts here, on the one's
-    // complement of both parts, with the first two spans of its smear
+    // complement of both parts, with the first three spans of its smear
     wire [35:0] smeared2;
 
     gj_smear #(
         .WIDTH(36),
-        .SPAN_LIMIT(4)
+        .SPAN_LIMIT(8)
     ) u_smear2 (
         .value((sum_re2[35:0] ^ {36{sum_re2[36]}}) | (sum_im2[35:0] ^ {36{sum_im2[36]}})),
         .smeared(smeared2)
@@ -157,7 +157,7 @@ module gj_lane (
 
     gj_smear #(
         .WIDTH(36),
-        .SPAN_FIRST(4)
+        .SPAN_FIRST(8)
     ) u_smear3 (
         .value(gj_s2_smear),
         .smeared(smeared3)
@@ -172,14 +172,24 @@ module gj_lane (
         .empty(empty3)
     );
 
-    // A hand-off pass ends with exponent 0 and is never zeroed by it
-    wire [5:0] shift3;
-    wire [9:0] exp_full3;
-    wire       zero3;
+    // A hand-off pass ends with exponent 0 and is never zeroed by it. The
+    // exponent's range checks compare the late shift with bounds formed from the
+    // early exponent, so that no subtraction lies ahead of them.
+    wire [5:0]  shift3;
+    wire [7:0]  exp_full3;
+    wire [10:0] exp_floor3;
+    wire [10:0] exp_ceiling3;
+    wire        small3;
+    wire        large3;
+    wire        zero3;
 
     assign shift3 = gj_s2_handoff ? gj_s2_exp[5:0] : leading3;
-    assign exp_full3 = gj_s2_exp - {4'd0, shift3};
-    assign zero3 = (gj_s2_handoff ? gj_s2_exp[9] | (gj_s2_exp == 10'd0) : empty3) | ($signed(exp_full3) < -10'sd127);
+    assign exp_full3 = gj_s2_exp[7:0] - {2'd0, shift3};
+    assign exp_floor3 = {gj_s2_exp[9], gj_s2_exp} + 11'd127;
+    assign exp_ceiling3 = {gj_s2_exp[9], gj_s2_exp} - 11'd127;
+    assign small3 = $signed({5'd0, shift3}) > $signed(exp_floor3);
+    assign large3 = $signed({5'd0, shift3}) < $signed(exp_ceiling3);
+    assign zero3 = (gj_s2_handoff ? gj_s2_exp[9] | (gj_s2_exp == 10'd0) : empty3) | small3;
 
     reg [36:0] gj_s3_re;
     reg [36:0] gj_s3_im;
@@ -210,7 +220,7 @@ module gj_lane (
     always @(posedge clk) begin
         gj_s3_re <= gj_s2_re;
         gj_s3_im <= gj_s2_im;
-        gj_s3_exp <= zero3 ? EXP_ZERO : ($signed(exp_full3) > 10'sd127 ? 8'd127 : exp_full3[7:0]);
+        gj_s3_exp <= zero3 ? EXP_ZERO : (large3 ? 8'd127 : exp_full3);
     end
 
     // Stage 4: normalizing shift, round half to even, and the alignment of

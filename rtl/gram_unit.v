@@ -249,6 +249,8 @@ module gram_unit (
     // The regularization is the starting value of the diagonal sums. The sums have
     // their own clock gate, open while a product arrives or the results rotate.
     reg signed [28:0] gram_s2_sum [0:15];
+    wire [111:0]      diagonal_next;
+    reg [18:0]        gram_s2_peak;
     reg [17:0]        rounded [0:3];
     reg [3:0]         finish;
     wire              sum_clk;
@@ -281,6 +283,10 @@ module gram_unit (
                 .sum(total)
             );
 
+            if (g < 4) begin : gen_diagonal
+                assign diagonal_next[28*g +: 28] = total[27:0];
+            end
+
             if (g < 12) begin : gen_shift
                 always @(posedge sum_clk) begin
                     gram_s2_sum[g] <= rotate ? gram_s2_sum[g+4] : total;
@@ -303,12 +309,16 @@ module gram_unit (
         end
     end
 
-    // Shared exponent, found in the cycle after the last sum
+    // Shared exponent
     // The sums are positive, so the bit length of their OR is that of the largest. It
     // lies between 9 and 28, so the shift t = e + 8 lies between 0 and 19; lead_held[t] is
-    // set for the one that applies.
-    reg [27:0] diagonal_or;
-    reg [27:0] above;
+    // set for the one that applies. The OR of bits 27:9 of the diagonal sums is taken
+    // as they are formed, with the first two spans of its leading-one smear, and
+    // the smear ends in the cycle after the last sum. The register follows every
+    // sum, and the last one holds, because the sum clock stops until the rotation.
+    reg [18:0] diagonal_or;
+    reg [18:0] peak_next;
+    reg [19:0] smeared;
     reg [19:0] lead_found;
     reg [4:0]  shift_found;
     reg [79:0] lead_held;
@@ -316,18 +326,27 @@ module gram_unit (
     wire       lead_clk;
 
     always @(*) begin
-        diagonal_or = 28'd0;
+        diagonal_or = 19'd0;
         for (int m = 0; m < 4; m = m + 1) begin
-            diagonal_or = diagonal_or | gram_s2_sum[m][27:0];
+            diagonal_or = diagonal_or | diagonal_next[28*m+9 +: 19];
         end
-        above[27] = 1'b0;
-        for (int i = 26; i >= 0; i = i - 1) begin
-            above[i] = above[i+1] | diagonal_or[i+1];
-        end
-        lead_found[0] = ~above[8];
+        peak_next = diagonal_or | (diagonal_or >> 1);
+        peak_next = peak_next | (peak_next >> 2);
+    end
+
+    always @(posedge sum_clk) begin
+        gram_s2_peak <= peak_next;
+    end
+
+    // Bit i of the smear is set when any bit at or above 9 + i is
+    always @(*) begin
+        smeared = {1'b0, gram_s2_peak | (gram_s2_peak >> 4)};
+        smeared = smeared | (smeared >> 8);
+        smeared = smeared | (smeared >> 16);
+        lead_found[0] = ~smeared[0];
         shift_found = 5'd0;
         for (int i = 1; i < 20; i = i + 1) begin
-            lead_found[i] = diagonal_or[i+8] & ~above[i+8];
+            lead_found[i] = smeared[i-1] & ~smeared[i];
             shift_found = shift_found | ({5{lead_found[i]}} & 5'(i));
         end
     end

@@ -451,8 +451,7 @@ module interpolator #(
         end
     endgenerate
 
-    // Stage 3: difference, partial products, carry-save tree. The SINR's tree stops
-    // two levels short, and stage 4 finishes it.
+    // Stage 3: difference, partial products, carry-save tree
     wire [LANES*52-1:0] coef_sum;
     wire [LANES*52-1:0] coef_carry;
 
@@ -480,6 +479,8 @@ module interpolator #(
     wire [57:0]  sinr_level1_c = compress29(sinr_tree_rows[174 +: 29], sinr_tree_rows[203 +: 29], sinr_tree_rows[232 +: 29]);
     wire [57:0]  sinr_level2_a = compress29(sinr_level1_a[28:0], sinr_level1_a[57:29], sinr_level1_b[28:0]);
     wire [57:0]  sinr_level2_b = compress29(sinr_level1_b[57:29], sinr_level1_c[28:0], sinr_level1_c[57:29]);
+    wire [57:0]  sinr_level3 = compress29(sinr_level2_a[28:0], sinr_level2_a[57:29], sinr_level2_b[28:0]);
+    wire [57:0]  sinr_level4 = compress29(sinr_level3[28:0], sinr_level3[57:29], sinr_level2_b[57:29]);
 
     (* keep *) reg                interp_s3_valid;
     (* keep *) reg                interp_s3_first;
@@ -488,7 +489,8 @@ module interpolator #(
     (* keep *) reg [7:0]          interp_s3_exp;
     (* keep *) reg [LANES*52-1:0] interp_s3_sum;
     (* keep *) reg [LANES*52-1:0] interp_s3_carry;
-    (* keep *) reg [115:0]        interp_s3_sinr_rows;
+    (* keep *) reg [28:0]         interp_s3_sinr_sum;
+    (* keep *) reg [28:0]         interp_s3_sinr_carry;
     reg [7:0]                     sinr_handover;
 
     always @(posedge clk) begin
@@ -503,7 +505,8 @@ module interpolator #(
         interp_s3_exp <= interp_s2_exp;
         interp_s3_sum <= coef_sum;
         interp_s3_carry <= coef_carry;
-        interp_s3_sinr_rows <= {sinr_level2_b, sinr_level2_a};
+        interp_s3_sinr_sum <= sinr_level4[28:0];
+        interp_s3_sinr_carry <= sinr_level4[57:29];
     end
 
     // Stage 4: carry-propagate add, round half to even, saturate. The half was
@@ -528,18 +531,9 @@ module interpolator #(
     (* keep *) reg                interp_s4_last;
     (* keep *) reg [7:0]          interp_s4_exp;
     (* keep *) reg [LANES*48-1:0] interp_s4_coef;
-    (* keep *) reg [15:0]         interp_s4_sinr;
+    (* keep *) reg [28:0]         interp_s4_sinr_total;
     reg [7:0]                     sinr_shift;
     reg [63:0]                    sinr_collect;
-
-    // The SINR tree ends here with its last two levels, and the SINR is rounded
-    // right after its add, like the coefficients. The half was added in the tree,
-    // and a negative result saturates to zero.
-    wire [57:0] sinr_level3 = compress29(interp_s3_sinr_rows[0 +: 29], interp_s3_sinr_rows[29 +: 29], interp_s3_sinr_rows[58 +: 29]);
-    wire [57:0] sinr_level4 = compress29(sinr_level3[28:0], sinr_level3[57:29], interp_s3_sinr_rows[87 +: 29]);
-    wire [28:0] sinr_total = sinr_level4[28:0] + sinr_level4[57:29];
-    wire        sinr_tie = (sinr_total[11:0] == 12'd0);
-    wire [16:0] sinr_quotient = {sinr_total[28:13], sinr_total[12] & ~sinr_tie};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -550,7 +544,7 @@ module interpolator #(
         interp_s4_first <= interp_s3_first;
         interp_s4_last <= interp_s3_last;
         interp_s4_exp <= interp_s3_exp;
-        interp_s4_sinr <= sinr_quotient[16] ? 16'd0 : sinr_quotient[15:0];
+        interp_s4_sinr_total <= interp_s3_sinr_sum + interp_s3_sinr_carry;
     end
 
     // Each lane's coefficient has two copies, one for each of its multiplier
@@ -569,10 +563,15 @@ module interpolator #(
         end
     endgenerate
 
-    // The SINRs are collected in order and handed on with the group's last
-    // coefficient, so the output beat can take them until the next subcarrier.
-    // Both enables reach 64 bits and have a copy for each byte.
-    wire [79:0] sinr_queue = {interp_s4_sinr, sinr_collect};
+    // The SINR has time to spare, so its rounding follows the add in the next
+    // cycle, on the way into the collection. The SINRs are collected in order
+    // and handed on with the group's last coefficient, so the output beat can
+    // take them until the next subcarrier. Both enables reach 64 bits and have
+    // a copy for each byte.
+    wire        sinr_tie = (interp_s4_sinr_total[11:0] == 12'd0);
+    wire [16:0] sinr_quotient = {interp_s4_sinr_total[28:13], interp_s4_sinr_total[12] & ~sinr_tie};
+    wire [15:0] sinr_next = sinr_quotient[16] ? 16'd0 : sinr_quotient[15:0];
+    wire [79:0] sinr_queue = {sinr_next, sinr_collect};
 
     generate
         for (part = 0; part < 4; part = part + 1) begin : gen_sinr

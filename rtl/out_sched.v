@@ -201,8 +201,8 @@ module out_sched #(
     end
 
     // Sample reads trail the requests by three cycles, one word for two
-    // antennas. The word's load enable and half select reach every bit, so
-    // they have a copy for each 12 bits.
+    // antennas. The word's load enable reaches every bit, so it has a copy for
+    // each 12 bits. Each lane picks its half of the word itself.
     reg        read1_valid;
     reg [8:0]  read1_addr;
     reg        read2_valid;
@@ -212,7 +212,7 @@ module out_sched #(
     reg        sample_even;
     reg        sample_odd;
     reg [3:0]  sample_load;
-    reg [2*LANES-1:0] sample_high;
+    reg [LANES-1:0] sample_high;
     reg [47:0] sample_word;
 
     always @(posedge clk) begin
@@ -253,8 +253,8 @@ module out_sched #(
             end
         end
 
-        // The half select once for each half of each lane's sample
-        for (part = 0; part < 2 * LANES; part = part + 1) begin : gen_select_copy
+        // The half select once for each lane
+        for (part = 0; part < LANES; part = part + 1) begin : gen_select_copy
             (* keep *)
             always @(posedge clk) begin
                 sample_high[part] <= sample_even;
@@ -271,17 +271,13 @@ module out_sched #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
-            wire [23:0] lane_sample;
-
-            assign lane_sample[11:0] = sample_high[2*lane] ? sample_word[35:24] : sample_word[11:0];
-            assign lane_sample[23:12] = sample_high[2*lane+1] ? sample_word[47:36] : sample_word[23:12];
-
             eq_lane u_lane (
                 .clk(clk),
                 .rst(rst),
                 .scan_en(scan_en),
                 .sample_valid(lane_sample_valid),
-                .sample(lane_sample),
+                .sample_pair(sample_word),
+                .sample_high(sample_high[lane]),
                 .coef_valid(coef_valid),
                 .coef_first(coef_first),
                 .coef_last(coef_last),

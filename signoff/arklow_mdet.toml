@@ -83,7 +83,7 @@ reason = "rows_after runs at elaboration and is never asked for more levels than
 
 [[coverage.exclude]]
 module = "gj_lane"
-text = ["($signed(exp_full4) > 10'sd127 ? 8'd127", "($signed(exp_full7) > 10'sd127 ? 8'd127"]
+text = ["(large3 ? 8'd127", "($signed(gj_s6_exp) > 10'sd127 ? 8'd127"]
 reason = "the normalized matrix is at most 2, its inverse at most 2**19 and a floored pivot's reciprocal at most 2**16, so no product or difference of the array has an exponent near the format's limit of 127"
 
 [[coverage.exclude]]
