@@ -160,7 +160,7 @@ module eq_lane (
     wire [55:0] tree_carry;
     (* keep *) reg [55:0] lane_s1_sum;
     (* keep *) reg [55:0] lane_s1_carry;
-    (* keep *) reg [7:0]  lane_s1_first;
+    (* keep *) reg [13:0] lane_s1_first;
     (* keep *) reg        lane_s1_last;
     (* keep *) reg [5:0]  lane_s1_scale;
     (* keep *) reg [11:0] lane_s1_coarse;
@@ -213,18 +213,18 @@ module eq_lane (
         end
     end
 
-    // The accumulator restart reaches every accumulator bit, so it has one
-    // copy for every seven bits
+    // The accumulator restart reaches every accumulator bit and the overflow
+    // check behind it, so it has one copy for every four bits
     wire [55:0] restart;
 
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : gen_first_copy
+        for (copy = 0; copy < 14; copy = copy + 1) begin : gen_first_copy
             (* keep *)
             always @(posedge gclk) begin
                 lane_s1_first[copy] <= coef_first;
             end
 
-            assign restart[7*copy +: 7] = {7{lane_s1_first[copy]}};
+            assign restart[4*copy +: 4] = {4{lane_s1_first[copy]}};
         end
 
         for (copy = 0; copy < 2; copy = copy + 1) begin : gen_scale_copy

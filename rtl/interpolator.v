@@ -416,10 +416,16 @@ module interpolator #(
         interp_s2_sinr <= interp_s1_sinr;
         interp_s2_group_end <= interp_s1_group_end;
         interp_s2_exp <= interp_s1_exp;
-        interp_s2_larger <= larger;
-        interp_s2_aligned <= aligned_next;
         interp_s2_sinr_base <= interp_s1_sinr0;
         interp_s2_sinr_difference <= {1'b0, interp_s1_sinr1} - {1'b0, interp_s1_sinr0};
+    end
+
+    // The anchors in a process of their own, so that synthesis keeps them apart
+    // from the sign copies below instead of merging each copy into its sign bit
+    (* keep *)
+    always @(posedge clk) begin
+        interp_s2_larger <= larger;
+        interp_s2_aligned <= aligned_next;
     end
 
     // The sign bits again, for the sign extensions in stage 3
