@@ -145,3 +145,39 @@ with the coverage exclusions of ``gj_lane`` following the renamed exponent lines
 Not run: the clock tree, routing, the stage check on routed parasitics, mutants,
 gate simulation, equivalence, sign-off's ``rtl`` check on the renamed registers,
 and the scan flush.
+
+Fanout fix
+----------
+
+Commit ``85de3eb`` mends both fanout misses, with the latencies unchanged:
+
+* In the synthesized netlist of ``f1ef09c`` each of the interpolator's sign
+  copies (``interp_s2_larger_sign``, ``interp_s2_aligned_sign``) was a buffer on
+  the anchor register's sign bit: synthesis merged the copy, whose process carries
+  ``(* keep *)``, with the anchor register, whose process did not. The netlist of
+  main at ``9325da5`` shows the same merge; its loads stayed under the limit there.
+  ``interp_s2_larger`` and ``interp_s2_aligned`` are now written in a
+  ``(* keep *)`` process of their own, and the copies stay apart.
+* The lane's restart ``lane_s1_first`` has a copy for every four accumulator bits
+  (14 a lane) in place of seven (8 a lane), since synthesis spreads it over the
+  overflow check of stage 2 as well.
+
+``make synth floorplan place THREADS=12`` in a clean clone of ``85de3eb`` (the
+start of run ``2026-12-21-fourth-signoff``) gave, with placement parasitics:
+
+=================================  ======================
+Figure                             ``85de3eb``
+=================================  ======================
+synthesized area                   18,910.0 um2 (54.44%)
+WNS, TNS at placement              -4.47 ps, -0.059 ns
+hold at placement                  -19.3 ps
+largest fanout, placed             30 (``gj_s2_handoff``), check passes
+floorplan check                    passes
+stages outside the window          2 of 22, both over: ``gj_s0`` and ``gj_s8`` at 917 ps
+=================================  ======================
+
+Since a stage's figure is 913 ps less its worst setup slack, a stage over the
+window at placement is a setup miss, which the later repairs take up. On the
+global-route database of the same run (after its setup and hold repair, placement
+parasitics) every stage lies in the window, from ``lane_s2`` at 728 ps (80%) to
+``fp_s2`` at 864 ps (95%). The routed figures are in that run's record.
