@@ -579,14 +579,15 @@ The record queue holds five RBs. The lanes are the instances
 Port                     Dir   Width  Meaning
 =======================  ====  =====  ==========================================================
 ``sample_valid``         in    1      a sample for this cycle
-``sample``               in    24     ``y[a]``
+``sample_pair``          in    48     ``y[a]`` and ``y[a+1]``, one sample-buffer word
+``sample_high``          in    1      ``y[a+1]`` is this cycle's sample
 ``coef_valid``           in    1      from the interpolator
 ``coef_first``           in    1      restarts the sum
 ``coef_last``            in    1      ends the sum
 ``coef_exp``             in    8      ``ec``, taken with ``coef_last``
 ``coef``                 in    48     ``c[l][a]`` twice
-``symbol_valid``         out   1      pulse, 3 cycles after ``coef_last``
-``symbol``               out   32     ``x[l]``, valid with ``symbol_valid``
+``lane_s3_valid``        out   1      pulse, 3 cycles after ``coef_last``
+``lane_s3_symbol``       out   32     ``x[l]``, valid with ``lane_s3_valid``
 =======================  ====  =====  ==========================================================
 
 ``csr`` (parameter ``LANES``)
@@ -655,7 +656,9 @@ Registers in arithmetic pipelines are named ``<unit>_s<N>_<name>``, with the
 prefixes ``gram``, ``gj``, ``gj_recip``, ``fp``, ``interp`` and ``lane``, so that
 the stage-balance script can group them. In the interpolator and the lanes they
 carry ``(* keep *)``, so that the flat netlist names them after themselves
-rather than after a port they drive.
+rather than after a port they drive. That holds only for a register that is
+also read inside its module. Synthesis names a register that drives nothing but
+a port after the port, so the lane's stage 3 registers are its output ports.
 
 A variable-base part-select is never written on the left of an assignment. A
 slot chosen by a signal is written through a decoded enable for each slot

@@ -9,14 +9,15 @@ module eq_lane (
     input         rst,
     input         scan_en,
     input         sample_valid,
-    input  [23:0] sample,
+    input  [47:0] sample_pair,
+    input         sample_high,
     input         coef_valid,
     input         coef_first,
     input         coef_last,
     input  [7:0]  coef_exp,
     input  [47:0] coef,
-    output        symbol_valid,
-    output [31:0] symbol
+    output reg        lane_s3_valid,
+    output reg [31:0] lane_s3_symbol
 );
 
     // Radix-4 Booth digit {neg, two, one} of three multiplier bits
@@ -91,12 +92,12 @@ module eq_lane (
     localparam [27:0] ROW_BIAS = 28'd0 - 28'hAAA000;
 
     // Clock gate. Pipeline registers carry keep so that the flat netlist
-    // names them after themselves rather than after a port they drive.
+    // names them after themselves. The stage 3 registers are the outputs, because
+    // synthesis names a register that only drives a port after that port.
     wire gclk;
     wire busy;
     (* keep *) reg lane_s1_valid;
     (* keep *) reg lane_s2_valid;
-    (* keep *) reg lane_s3_valid;
 
     assign busy = sample_valid | coef_valid | lane_s1_valid | lane_s2_valid | lane_s3_valid;
 
@@ -108,56 +109,58 @@ module eq_lane (
         .gclk(gclk)
     );
 
-    // The Booth digits of the sample are registered here, next to the
-    // multipliers, once for each of the four products, because every digit
-    // steers a whole partial-product row. Each copy is its own process, so
-    // synthesis keeps them apart.
-    reg [71:0] digit_copy;
+    // Both samples of the beat are registered here, next to the multipliers, with
+    // the two I parts below the two Q parts. Stage 1 picks the lane's sample and
+    // Booth-encodes it once for both trees. The pick has a copy for each six bits.
+    reg [47:0] pair_held;
+    reg [3:0]  high_copy;
 
-    (* keep *)
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : gen_high_copy
+            (* keep *)
+            always @(posedge gclk) begin
+                high_copy[copy] <= sample_high;
+            end
+        end
+    endgenerate
+
     always @(posedge gclk) begin
-        digit_copy[17:0] <= booth_encode(sample[11:0]);
+        pair_held <= {sample_pair[47:36], sample_pair[23:12], sample_pair[35:24], sample_pair[11:0]};
     end
 
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[35:18] <= booth_negate(booth_encode(sample[23:12]));
-    end
+    wire [11:0] sample_re;
+    wire [11:0] sample_im;
 
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[53:36] <= booth_encode(sample[11:0]);
-    end
-
-    (* keep *)
-    always @(posedge gclk) begin
-        digit_copy[71:54] <= booth_encode(sample[23:12]);
-    end
+    assign sample_re[5:0] = high_copy[0] ? pair_held[17:12] : pair_held[5:0];
+    assign sample_re[11:6] = high_copy[1] ? pair_held[23:18] : pair_held[11:6];
+    assign sample_im[5:0] = high_copy[2] ? pair_held[41:36] : pair_held[29:24];
+    assign sample_im[11:6] = high_copy[3] ? pair_held[47:42] : pair_held[35:30];
 
     // Multiplier rows: re = cr*yr - ci*yi, im = cr*yi + ci*yr. The coefficient
-    // comes twice, one copy for each tree.
-    wire [17:0] re_tree_yr = digit_copy[17:0];
-    wire [17:0] re_tree_yi = digit_copy[35:18];
-    wire [17:0] im_tree_yr = digit_copy[53:36];
-    wire [17:0] im_tree_yi = digit_copy[71:54];
-    wire [167:0] re_rows_a = product_rows(coef[11:0], re_tree_yr);
-    wire [167:0] re_rows_b = product_rows(coef[23:12], re_tree_yi);
-    wire [167:0] im_rows_a = product_rows(coef[35:24], im_tree_yi);
-    wire [167:0] im_rows_b = product_rows(coef[47:36], im_tree_yr);
+    // comes twice, one copy for each tree. The digits are kept as nets between
+    // the encoders and the rows.
+    (* keep *) wire [17:0] digits_re = booth_encode(sample_re);
+    (* keep *) wire [17:0] digits_im = booth_encode(sample_im);
+    wire [17:0] digits_minus_im = booth_negate(digits_im);
+    wire [167:0] re_rows_a = product_rows(coef[11:0], digits_re);
+    wire [167:0] re_rows_b = product_rows(coef[23:12], digits_minus_im);
+    wire [167:0] im_rows_a = product_rows(coef[35:24], digits_im);
+    wire [167:0] im_rows_b = product_rows(coef[47:36], digits_re);
 
     // The two last +1 bits share the constant row through a half adder
-    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, re_tree_yr[17] & re_tree_yi[17], re_tree_yr[17] ^ re_tree_yi[17]} << 10);
-    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, im_tree_yi[17] & im_tree_yr[17], im_tree_yi[17] ^ im_tree_yr[17]} << 10);
+    wire [27:0] re_bias_row = ROW_BIAS | ({26'd0, digits_re[17] & digits_minus_im[17], digits_re[17] ^ digits_minus_im[17]} << 10);
+    wire [27:0] im_bias_row = ROW_BIAS | ({26'd0, digits_im[17] & digits_re[17], digits_im[17] ^ digits_re[17]} << 10);
 
     wire [363:0] re_rows = {re_bias_row, re_rows_b, re_rows_a};
     wire [363:0] im_rows = {im_bias_row, im_rows_b, im_rows_a};
 
-    // Stage 1: thirteen rows to two in five carry-save levels
+    // Stage 1: pick, Booth digits, then thirteen rows to two in five carry-save levels
     wire [55:0] tree_sum;
     wire [55:0] tree_carry;
     (* keep *) reg [55:0] lane_s1_sum;
     (* keep *) reg [55:0] lane_s1_carry;
-    (* keep *) reg [7:0]  lane_s1_first;
+    (* keep *) reg [13:0] lane_s1_first;
     (* keep *) reg        lane_s1_last;
     (* keep *) reg [5:0]  lane_s1_scale;
     (* keep *) reg [11:0] lane_s1_coarse;
@@ -210,19 +213,18 @@ module eq_lane (
         end
     end
 
-    // The accumulator restart reaches every accumulator bit, so it has one
-    // copy for every seven bits
+    // The accumulator restart reaches every accumulator bit and the overflow
+    // check behind it, so it has one copy for every four bits
     wire [55:0] restart;
 
-    genvar copy;
     generate
-        for (copy = 0; copy < 8; copy = copy + 1) begin : gen_first_copy
+        for (copy = 0; copy < 14; copy = copy + 1) begin : gen_first_copy
             (* keep *)
             always @(posedge gclk) begin
                 lane_s1_first[copy] <= coef_first;
             end
 
-            assign restart[7*copy +: 7] = {7{lane_s1_first[copy]}};
+            assign restart[4*copy +: 4] = {4{lane_s1_first[copy]}};
         end
 
         for (copy = 0; copy < 2; copy = copy + 1) begin : gen_scale_copy
@@ -236,9 +238,11 @@ module eq_lane (
         end
     endgenerate
 
-    // Stage 2: exact accumulation over the antennas
+    // Stage 2: exact accumulation over the antennas, and the overflow check of
+    // each new sum. The check of the last sum uses its own scale, because the
+    // scale is taken with the last coefficient.
     (* keep *) reg [55:0] lane_s2_acc;
-    (* keep *) reg [1:0]  lane_s2_sign;
+    (* keep *) reg [1:0]  lane_s2_overflow;
 
     wire [27:0] acc_next_low = (~restart[27:0] & lane_s2_acc[27:0]) + lane_s1_sum[27:0] + lane_s1_carry[27:0];
     wire [27:0] acc_next_high = (~restart[55:28] & lane_s2_acc[55:28]) + lane_s1_sum[55:28] + lane_s1_carry[55:28];
@@ -256,18 +260,18 @@ module eq_lane (
         lane_s2_acc <= {acc_next_high, acc_next_low};
     end
 
-    // The signs again, for the magnitudes of the overflow check
-    (* keep *)
+    wire [26:0] too_high = 27'h7ffffff << lane_s1_scale;
+    wire [27:0] magnitude_low = acc_next_low ^ {28{acc_next_low[27]}};
+    wire [27:0] magnitude_high = acc_next_high ^ {28{acc_next_high[27]}};
+
     always @(posedge gclk) begin
-        lane_s2_sign <= {acc_next_high[27], acc_next_low[27]};
+        lane_s2_overflow <= {|(magnitude_high[26:0] & too_high), |(magnitude_low[26:0] & too_high)};
     end
 
     // Stage 3: scale, round half to even, saturate. The window holds acc * 2**15
     // with one guard bit below it. Each shift collects the bits that fall out
     // below the guard into the sticky bit.
     wire [31:0] scaled;
-    (* keep *) reg [31:0] lane_s3_symbol;
-    wire [26:0] too_high = 27'h7ffffff << lane_s1_scale;
 
     generate
         for (part = 0; part < 2; part = part + 1) begin : gen_scale
@@ -275,8 +279,7 @@ module eq_lane (
             wire [63:0] extended = {{20{acc[27]}}, acc, 16'd0};
             wire [5:0]  coarse = lane_s1_coarse[6*part +: 6];
             wire [7:0]  fine = lane_s1_fine[8*part +: 8];
-            wire [27:0] magnitude = acc ^ {28{lane_s2_sign[part]}};
-            wire        overflow = |(magnitude[26:0] & too_high);
+            wire        overflow = lane_s2_overflow[part];
             reg  [23:0] window;
             reg  [16:0] result;
             reg         sticky;
@@ -318,8 +321,5 @@ module eq_lane (
             lane_s3_valid <= lane_s2_valid;
         end
     end
-
-    assign symbol_valid = lane_s3_valid;
-    assign symbol = lane_s3_symbol;
 
 endmodule
