@@ -151,3 +151,83 @@ proc swap_slow_drivers {rounds report} {
     report_check_types -max_slew -violators > $report
     return $swapped
 }
+
+# Clock arrival of the registers on port paths against the mean of all registers of
+# their clock, as report_port_registers in the clock library prints it. Returns the
+# mean and a dictionary of each port register's offset from it, in ps.
+proc port_register_offsets {clock inputs outputs} {
+    sta::worst_slack_cmd max
+    set all {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
+        set arrival [clock_arrival [get_full_name $pin]]
+        if {$arrival ne ""} {
+            dict set all [get_full_name [$pin instance]] $arrival
+        }
+    }
+    if {![dict size $all]} {
+        error "port registers: no register clock arrival for $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $all]] / [dict size $all]}]
+    set offsets {}
+    foreach name [port_registers $inputs $outputs] {
+        if {[dict exists $all $name]} {
+            dict set offsets $name [expr {[dict get $all $name] - $mean}]
+        }
+    }
+    return [list $mean $offsets]
+}
+
+# Late port registers by threshold voltage
+# A port register clocked more than target ps after the mean gets a faster clock path:
+# the nearest LVT buffer above its clock pin takes its SLVT twin, which has the same
+# layout, so no wire changes. Each round goes one buffer further up for a register
+# whose clock path below is already SLVT. Clock gates, ports and the clock root end
+# the search. Returns the number of buffers swapped.
+proc speed_late_port_clocks {clock inputs outputs target rounds} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        dict set names [string map {\\ ""} [$inst getName]] $inst
+    }
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        lassign [port_register_offsets $clock $inputs $outputs] mean offsets
+        set chosen {}
+        set late 0
+        dict for {name offset} $offsets {
+            if {$offset <= $target} continue
+            incr late
+            set net [[[dict get $names [string map {\\ ""} $name]] findITerm CLK] getNet]
+            for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getIoType] eq "OUTPUT"} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq ""} break
+                set master [[$driver getMaster] getName]
+                if {![regexp {^BUF} $master]} break
+                if {[string match *_ASAP7_75t_L $master]} {
+                    set twin [$db findMaster [regsub {_L$} $master _SL]]
+                    if {$twin ne "NULL" && [get_lib_cells -quiet */[$twin getName]] ne ""} {
+                        dict set chosen [$driver getName] [list $driver $twin]
+                        break
+                    }
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+        puts [format "port clock round %d: %d port registers of %s over %+.1f ps, %d buffers to SLVT" \
+            $round $late $clock $target [dict size $chosen]]
+        if {![dict size $chosen]} break
+        dict for {name pair} $chosen {
+            lassign $pair inst twin
+            $inst swapMaster $twin
+        }
+        incr swapped [dict size $chosen]
+    }
+    return $swapped
+}
