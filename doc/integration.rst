@@ -61,7 +61,9 @@ Clocks and timing
 
 ``core_clk`` (941 ps) and ``ring_clk`` (8 ns) are asynchronous to each other. The
 port budgets count from the mean clock arrival at the block's registers, which is
-about 454 ps after the ``core_clk`` pin at SS in the routed block, so the top's
+about 418 ps after the ``core_clk`` pin at SS in the routed block (the flow's STA
+of run ``2026-12-21-fourth-signoff``; sign-off's ``clocks`` check reports 388 ps on
+the same database), so the top's
 tree must arrive at the pin that much ahead of its own registers to meet the
 380 ps input and 420 ps output budgets. In ``shift`` (200 MHz) ``scan_en`` is 1 and
 the nine chains run from ``scan_in[8:0]`` to ``scan_out[8:0]``, eight on
@@ -72,8 +74,8 @@ Each anchor's filter is in its bank 250 cycles after the estimate's last beat, a
 each subcarrier's output leaves 1,792 cycles after its last sample beat. Both
 figures are final since RTL freeze.
 
-Hold inside the block is repaired to the SDC with little to spare at FF (a few
-picoseconds after the ECO). Flat timing at the top usually reads a block's
+Hold inside the block is repaired to the SDC with little to spare at FF (3.5 ps
+after the ECO in run ``2026-12-21-fourth-signoff``). Flat timing at the top usually reads a block's
 internal hold a few picoseconds worse than the block alone, so the top should time
 hold flat through the block's netlist and SPEF rather than rely on the Liberty
 view's margins.

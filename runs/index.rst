@@ -34,6 +34,10 @@ Run                        Commit       Stage         WNS (ps)  TNS (ns)  Hold (
 2026-12-20-third-signoff   6c3ab2b      global route  +1.1      0         +9.9       0         n/a  n/a         143,815  0.7
 2026-12-20-third-signoff   6c3ab2b      routed        +5.8      0         -1.8       0         0    n/a         n/a      0.8
 2026-12-20-third-signoff   9325da5      routed        +5.8      0         +2.0       0         0    18,741      138,822  0.8
+2026-12-21-fourth-signoff  85de3eb      placement     -4.5      -0.059    -19.3      n/a       n/a  20,352      127,238  0.1
+2026-12-21-fourth-signoff  85de3eb      clock tree    +10.8     0         +8.9       n/a       n/a  n/a         144,020  0.6
+2026-12-21-fourth-signoff  85de3eb      global route  +10.5     0         +10.0      0         n/a  n/a         144,261  0.6
+2026-12-21-fourth-signoff  abb5b39      routed        +10.6     0         +3.5       0         0    18,847      139,268  0.6
 =========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -58,3 +62,10 @@ ps before). Its first routed row has sign-off's figures after the ECO's 85 SLVT 
 sign-off run that stopped before its size count was written, so area and cells are
 left out. The second routed row is the ECO rerun at 9325da5, with the hold and slew
 swaps, and has sign-off's figures.
+
+The fourth sign-off run is on the stage-balance retiming. Its placement row's cells
+are the flow's count less the 4,993 tap cells, as in the third run's; its clock-tree
+and global-route rows are the flow's counts with taps. Its global-route row is after
+repair (-28.2 ps before). Its routed row has sign-off's figures after the ECO rerun at
+abb5b39, whose only change was six clock buffers' SLVT twins; the first routed
+database at 85de3eb had the same setup and hold.

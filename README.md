@@ -15,13 +15,15 @@ planned 52,000 placed cells (`runs/2026-12-20-lanes.rst`).
 
 RTL freeze is declared at commit `b87f0a5` (`runs/2026-12-20-rtl-freeze.rst`):
 the anchor latency of 250 cycles and the output offset of 1,792 cycles are final.
-One RTL change has come since, for the fanout check's report and with the
-latencies unchanged: copies for the 31 registers that drove 32 functional loads
-plus a scan flop (`runs/2026-12-20-fanout-copies.rst`, merged at `bf970f0`).
+Two RTL changes have come since, each for a report of the project's own checks and
+with the latencies unchanged: copies for the 31 registers that drove 32 functional
+loads plus a scan flop (`runs/2026-12-20-fanout-copies.rst`, merged at `bf970f0`),
+and the stage-balance retiming, for the third run's 5 of 22 stages outside the
+window after routing (`runs/2026-12-21-stage-retiming-2.rst`, merged at `70c4a84`).
 
-<img src="runs/2026-12-20-third-signoff-routed.png" alt="Routed layout" width="480">
+<img src="runs/2026-12-21-fourth-signoff-routed.png" alt="Routed layout" width="480">
 
-The routed block (run `2026-12-20-third-signoff`), supply straps hidden: register
+The routed block (run `2026-12-21-fourth-signoff`), supply straps hidden: register
 files at the north and south edges, the keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -30,46 +32,43 @@ notes for the top level are `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named. The routed figures are from the third sign-off
-run (`runs/2026-12-20-third-signoff.rst`), started by `make -j3 signoff THREADS=12
-ECO=yes` in a clean clone of `15437cd` with an empty build folder and the flow
-scripts of `6c3ab2b` from the clock tree on, on the RTL with the fanout copies. Its
-ECO and every later stage, with `signoff run --record`, ran again at `9325da5` on a
-copy of that build. Every timing, electrical, clock, SDC, IR-drop, DRC, LVS,
-equivalence and gate-simulation check passes there; the run's verdict failed only
-on pending rows of the second run that no longer fail, now removed. With those
-rows removed, `signoff run --record` ran whole again from the checkout of
-`e76aa86` on the same routed database and gave **SIGNOFF PASS** (28 checks passed,
-the `lock` check among them; `runs/signoff.csv` unchanged). CI passed on `0f004b6`
-from a clean clone with an empty HOME in 24 minutes; later commits change only
-documents. The project's own stage-balance check still misses on that database
-(its row in `signoff/pending`), which sign-off does not judge.
+Figures come from the runs named. The routed figures are from the fourth sign-off
+run (`runs/2026-12-21-fourth-signoff.rst`), started by `make -j3 signoff THREADS=12
+ECO=yes` in a clean clone of `85de3eb` (the stage-balance retiming) with an empty
+build folder. Its first sign-off failed only `clocks`: 21 port registers clocked up
+to 51.5 ps after the mean, over 47.05 ps. The ECO now gives the clock buffers above
+such registers SLVT twins (`abb5b39`); it and every later stage ran again at
+`abb5b39` on a copy of that build, and `signoff run --record`, run whole from the
+checkout of `abb5b39` on that database, gave **SIGNOFF PASS** (28 checks passed, the
+`lock` check among them). Every project check passes there too, stage balance
+included, and `signoff/pending` is empty. CI passed on `0f004b6` from a clean clone
+with an empty HOME in 24 minutes; it has not yet run on the retimed RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -3.7 ps, TNS -0.017 ns (ideal clocks) | `2026-12-20-third-signoff` |
+| Core clock at SS, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -4.5 ps, TNS -0.059 ns (ideal clocks) | `2026-12-21-fourth-signoff` |
 | Throughput | 64/`LANES` cycles a subcarrier, `LANES` 2 to 4 | 32 cycles, `LANES` = 2 | testbench `workload` |
 | Anchor latency | at most 40 subcarrier times (640 cycles at plan) | 250 cycles, 7.8 subcarrier times | testbench `workload` |
 | Output latency | fixed offset, at most 58 subcarrier times (928 cycles at plan) | 1,792 cycles, 56 subcarrier times, every beat at that offset | testbench `workload` |
-| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 124,387 synthesized, 138,822 placed after routing (sign-off's count) | `2026-12-20-third-signoff` |
-| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 54.05% at start, 62% routed | `2026-12-20-rtl-freeze`, `2026-12-20-third-signoff` |
+| Size | about 52,000 placed cells, synthesized at most 1.5 x 104,000 | 125,207 synthesized, 139,268 placed after routing (sign-off's count) | `2026-12-21-fourth-signoff` |
+| Outline | 3:2 at 54% starting utilization, fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um (34,738 um2), 561 rows; 54.44% at start, 62% routed | `2026-12-20-rtl-freeze`, `2026-12-21-fourth-signoff` |
 | Keep-out, pins, macros, layers | as the floorplan in the specification | floorplan check passes at placement and after routing | `make check` |
-| Vt mix | SLVT at most 35% of cells | 0.8% after routing (1,055 of 137,956 cells) | `2026-12-20-third-signoff` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-20-third-signoff` |
-| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-20-third-signoff` |
-| Setup, both modes, routed | met at SS and FF | func +5.8 ps at SS, shift +470.4 ps | `2026-12-20-third-signoff` |
-| Hold, both modes, routed | met at SS, TT and FF | +2.0 ps at FF, +7.4 ps at TT, +11.1 ps at SS in both modes, the scan inputs included | `2026-12-20-third-signoff` |
-| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | passes (flow's STA: +27.3 ps) | `2026-12-20-third-signoff` |
-| Slew, capacitance | Liberty limits | pass, after the ECO gave 4 drivers of slow nets their SLVT twins | `2026-12-20-third-signoff` |
-| Routing | signals on M2 to M7, no violation | 0 violations from the router, 729,031 um, 1 h 29 min at 12 threads | `2026-12-20-third-signoff` |
-| Routed utilization | regions as DR-6 | 62% of the core; the routed floorplan check passes | `2026-12-20-third-signoff` |
-| DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,896 markers in the 17 rules that stock blocks break) | `2026-12-20-third-signoff` |
-| LVS, equivalence, gate simulation | pass | pass | `2026-12-20-third-signoff` |
-| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 46.2 mW, of which 19.1 mW in the register files | `2026-12-20-third-signoff` |
-| Static IR drop | within 3% a rail | 1.50% on VDD, 2.20% on VSS (15.4 mV), fed at 40 um bumps | `2026-12-20-third-signoff` |
-| Stage balance after routing | 75% to 100% of 913 ps a stage | 5 of 22 stages outside, all short | `2026-12-20-third-signoff` |
-| Register fanout after routing | at most 32 loads | passes | `2026-12-20-third-signoff` |
-| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-20-third-signoff` |
+| Vt mix | SLVT at most 35% of cells | 0.6% after routing (899 of 138,402 cells) | `2026-12-21-fourth-signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | `2026-12-21-fourth-signoff` |
+| RTL coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | `2026-12-21-fourth-signoff` |
+| Setup, both modes, routed | met at SS and FF | func +10.6 ps at SS, shift +435 ps | `2026-12-21-fourth-signoff` |
+| Hold, both modes, routed | met at SS, TT and FF | +3.5 ps at FF, +7.7 ps at TT, +15.9 ps at SS in both modes | `2026-12-21-fourth-signoff` |
+| Port registers, routed | within 5% of the period (47.05 ps) of the mean clock arrival | 39.2 ps at SS, 40.2 at TT, 43.3 at FF, after the ECO gave 6 clock buffers SLVT twins (51.5 ps at SS before) | `2026-12-21-fourth-signoff` |
+| Slew, capacitance | Liberty limits | pass, with no ECO swap for slew | `2026-12-21-fourth-signoff` |
+| Routing | signals on M2 to M7, no violation | 0 violations from the router, 692,807 um, 1 h 29 min at 12 threads | `2026-12-21-fourth-signoff` |
+| Routed utilization | regions as DR-6 | 62% of the core; the routed floorplan check passes | `2026-12-21-fourth-signoff` |
+| DRC | no class of error beyond a stock block's | 0 violations in 77 of 384 windows (40,445 markers in the 17 rules that stock blocks break) | `2026-12-21-fourth-signoff` |
+| LVS, equivalence, gate simulation | pass | pass | `2026-12-21-fourth-signoff` |
+| Power | typical corner, workload activity, 2.5 and 1.5 mW a register file | 46.7 mW, of which 19.1 mW in the register files | `2026-12-21-fourth-signoff` |
+| Static IR drop | within 3% a rail | 1.52% on VDD, 2.35% on VSS (16.5 mV), fed at 40 um bumps | `2026-12-21-fourth-signoff` |
+| Stage balance after routing | 75% to 100% of 913 ps a stage | every stage inside, 730 ps (80%) to 882 ps (97%) | `2026-12-21-fourth-signoff` |
+| Register fanout after routing | at most 32 loads | passes, largest 31 | `2026-12-21-fourth-signoff` |
+| Scan chains | flush through every chain | 9 chains pass; fails on a cut link, as it must | `2026-12-21-fourth-signoff` |
 
 ## Status
 
@@ -99,6 +98,15 @@ Closed:
   equivalence, gate simulation, power and the `rtl` check (`runs/signoff.csv`).
   Its verdict failed only on the second run's pending rows, which no longer fail;
   run whole again with those rows removed, its verdict is SIGNOFF PASS.
+* The fourth whole run, on the stage-balance retiming: SIGNOFF PASS after the ECO
+  that gives the clock buffers above late port registers SLVT twins, with every
+  project check passing. This is the block's present sign-off
+  (`runs/2026-12-21-fourth-signoff.rst`, `runs/signoff.csv`).
+* Stage balance: the retiming moves logic between the registers of the lanes, the
+  Gram unit, the Gauss-Jordan lanes and the reciprocal, with the latencies
+  unchanged, and every stage lies in the window after routing. The interpolator's
+  sign copies now stay apart from the sign bits in synthesis, and the lane's
+  restart has a copy for every four bits, so the fanout check passes too.
 * Hold and slew left by routing are repaired on the routed database by Vt swaps
   that keep every wire: a slower twin on each path within 3 ps of hold, and the
   SLVT twin for the driver of a net over its slew limit.
@@ -114,20 +122,22 @@ Closed:
   rows.
 * The project's own checks on the routed database: Vt mix, the routed floorplan
   and utilization, the four-state reset simulation, each seen to fail on a bad
-  input, the scan flush, and the stage-balance and fanout checks, which report
-  misses.
+  input, the scan flush, and the stage-balance and fanout checks; all pass on the
+  fourth run.
 * The block is flat, so there is no flat timing across a hierarchy to run.
 
-Open (the sign-off misses and the own checks' misses are rows of `signoff/pending`):
+Open (`signoff/pending` is empty; these are weaknesses, not misses):
 
-* Hold at FF has 2.0 ps of margin. A top that times the block flat will read a
+* Hold at FF has 3.5 ps of margin. A top that times the block flat will read a
   few picoseconds less (`doc/integration.rst`).
-* Stage balance: 5 of 22 stages outside the window after routing, all of them
-  short. A second retiming trial on branch `stages2`, on the current RTL with the
-  latencies unchanged, has 1 of 22 outside at placement (`gj_s0` 1 ps over) and
-  passes the ten testbench runs and the unit benches, but brings two interpolator
-  registers to 51 and 53 loads, so it is not merged. The check does not see stage
-  registers that take a port's name.
+* The port registers' clock spread at FF is 43.3 ps against 47.05 ps. The flow
+  balances them only in the ECO, by Vt, aiming at 40 ps at SS; the clock tree
+  stage does not balance them.
+* CI has not yet run on the retimed RTL (`70c4a84` onward). The function checks
+  (`design`, `bench`, `coverage`, `mutants`) passed on it in this run's sign-off,
+  and `make ci-function`, which adds the model tests and the four-state reset
+  simulation, passed on `85de3eb`.
+* The stage check does not see stage registers that take a port's name.
 * Three mutants survive: the anchor-latency maximum's bit 14 and the array's
   clock-gate test enable, which no input reaches, and a seed-table case label whose
   mutated netlist is equivalent to the original.
