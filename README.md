@@ -92,10 +92,10 @@ Closed:
 * The supply grid: M7 straps join M6 to M8, after the first run's M5 to M8 stacks
   were dropped under half of the M8 straps (VDD 50% drop, and the stacks' DRC
   markers). IR drop is 2.36% with the register files at the specification's power.
-* Three whole `signoff run`s on the routed block. The third, on the RTL with the
+* Earlier whole `signoff run`s on the routed block. The third, on the RTL with the
   fanout copies, passes setup and hold in both modes at every corner, slew and
   capacitance, clocks, sdc, constrained, exceptions, IR drop, DRC, LVS,
-  equivalence, gate simulation, power and the `rtl` check (`runs/signoff.csv`).
+  equivalence, gate simulation, power and the `rtl` check.
   Its verdict failed only on the second run's pending rows, which no longer fail;
   run whole again with those rows removed, its verdict is SIGNOFF PASS.
 * The fourth whole run, on the stage-balance retiming: SIGNOFF PASS after the ECO
@@ -173,8 +173,9 @@ its broken chain, stage balance, register fanout, Vt mix and its bad input, the
 routed floorplan, the four-state reset simulation and its bad inputs), and then
 `signoff run signoff/arklow_mdet.toml --record`, whole, in both modes at the slow,
 typical and fast corners. It needs about four hours and 40 GB of memory, most of
-both in detailed routing. The ECO stage swaps cells on failing paths to their SLVT
-twins and leaves the wires as routed; `ECO_HOLD=yes` in the environment adds hold
+both in detailed routing. The ECO stage swaps cells on failing paths, the drivers
+of slow nets and the clock buffers above late port registers to their SLVT twins,
+and cells on short hold paths to slower twins, and leaves the wires as routed; `ECO_HOLD=yes` in the environment adds hold
 buffers and a detailed route of the whole block, and `make signoff ECO=no` passes
 the routed database to fill without any ECO. `make macro-views` writes the
 register files' Liberty without the kit's placeholder power, which sign-off reads,
