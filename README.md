@@ -41,8 +41,8 @@ such registers SLVT twins (`abb5b39`); it and every later stage ran again at
 `abb5b39` on a copy of that build, and `signoff run --record`, run whole from the
 checkout of `abb5b39` on that database, gave **SIGNOFF PASS** (28 checks passed, the
 `lock` check among them). Every project check passes there too, stage balance
-included, and `signoff/pending` is empty. CI passed on `0f004b6` from a clean clone
-with an empty HOME in 24 minutes; it has not yet run on the retimed RTL.
+included, and `signoff/pending` is empty. CI (`.ci/run`) passed on `0a01405` from a
+clean clone with an empty HOME in 27 minutes; later commits change only the README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -133,10 +133,6 @@ Open (`signoff/pending` is empty; these are weaknesses, not misses):
 * The port registers' clock spread at FF is 43.3 ps against 47.05 ps. The flow
   balances them only in the ECO, by Vt, aiming at 40 ps at SS; the clock tree
   stage does not balance them.
-* CI has not yet run on the retimed RTL (`70c4a84` onward). The function checks
-  (`design`, `bench`, `coverage`, `mutants`) passed on it in this run's sign-off,
-  and `make ci-function`, which adds the model tests and the four-state reset
-  simulation, passed on `85de3eb`.
 * The stage check does not see stage registers that take a port's name.
 * Three mutants survive: the anchor-latency maximum's bit 14 and the array's
   clock-gate test enable, which no input reaches, and a seed-table case label whose
