@@ -8,10 +8,11 @@ KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_EARLY_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner)_early.lib)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEW_REPORTS := $(BUILD_DIR)/reports/check_stages.txt $(BUILD_DIR)/reports/check_fanout.txt
 VIEWS := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
-    $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_REPORTS)
+    $(VIEW_LIBS) $(VIEW_EARLY_LIBS) $(VIEW_SDCS) $(VIEW_REPORTS)
 export PLACED
 
 .PHONY: power-sources tree-figures worst-paths scan cts global-route route eco finish build-views views check-views check-views-bad scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
@@ -115,9 +116,12 @@ $(BUILD_DIR)/final.spef: $(BUILD_DIR)/parasitics.stamp
 	$(OPENROAD) $(FLOW)/parasitics.tcl 2>&1 | tee $(BUILD_DIR)/logs/parasitics.log
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
-# Timing views, one corner a session
+# Timing views, one corner a session. The early view takes the late one's check arcs.
 $(VIEW_LIBS): $(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/liberty.stamp
-	VIEW_CORNER=$* $(OPENROAD) $(FLOW)/liberty.tcl 2>&1 | tee $(BUILD_DIR)/logs/liberty_$*.log
+	VIEW_CORNER=$* VIEW_DELAY=late $(OPENROAD) $(FLOW)/liberty.tcl 2>&1 | tee $(BUILD_DIR)/logs/liberty_$*.log
+
+$(VIEW_EARLY_LIBS): $(BUILD_DIR)/$(DESIGN)_%_early.lib: $(BUILD_DIR)/$(DESIGN)_%.lib
+	VIEW_CORNER=$* VIEW_DELAY=early $(OPENROAD) $(FLOW)/liberty.tcl 2>&1 | tee $(BUILD_DIR)/logs/liberty_$*_early.log
 
 # Constraints of each mode at each corner, with the port budgets in numbers
 $(VIEW_SDCS): $(BUILD_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/constraints.stamp
@@ -203,6 +207,7 @@ check-views: $(PORT_TABLES)
 $(PORT_DIR)/liberty_%.txt: FORCE
 	mkdir -p $(@D)
 	PORT_VIEW=liberty PORT_CORNER=$* PORT_TABLE=$@ PORT_LIBERTY=views/$(DESIGN)_$*.lib \
+	    PORT_LIBERTY_EARLY=views/$(DESIGN)_$*_early.lib \
 	    PORT_SDC=views/$(DESIGN)_func_$*.sdc $(PORT_TIMING) 2>&1 | tee $(PORT_DIR)/liberty_$*.log
 
 $(PORT_DIR)/netlist_%.txt: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef FORCE
@@ -212,18 +217,29 @@ $(PORT_DIR)/netlist_%.txt: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef FORCE
 	    $(PORT_TIMING) 2>&1 | tee $(PORT_DIR)/netlist_$*.log
 
 # The comparison must fail on a copy of the SS view whose setup arc at s_axis_rx_tvalid
-# is 20 ps later, and name that arc.
+# is 20 ps later, and on a copy of the early SS view whose clock-to-output arc at
+# m_axis_eq_tvalid is 20 ps earlier, and name that arc each time.
 check-views-bad: $(PORT_DIR)/netlist_SS.txt
 	tclsh scripts/make_liberty_bad.tcl views/$(DESIGN)_SS.lib $(PORT_DIR)/bad/$(DESIGN)_SS.lib s_axis_rx_tvalid 20
+	tclsh scripts/make_liberty_bad.tcl views/$(DESIGN)_SS_early.lib $(PORT_DIR)/bad/$(DESIGN)_SS_early.lib \
+	    m_axis_eq_tvalid -20 rising_edge
 	PORT_VIEW=liberty PORT_CORNER=SS PORT_TABLE=$(PORT_DIR)/bad/liberty_SS.txt \
-	    PORT_LIBERTY=$(PORT_DIR)/bad/$(DESIGN)_SS.lib PORT_SDC=views/$(DESIGN)_func_SS.sdc \
+	    PORT_LIBERTY=$(PORT_DIR)/bad/$(DESIGN)_SS.lib PORT_LIBERTY_EARLY=views/$(DESIGN)_SS_early.lib \
+	    PORT_SDC=views/$(DESIGN)_func_SS.sdc \
 	    $(PORT_TIMING) > $(PORT_DIR)/bad/liberty_SS.log 2>&1
-	if tclsh scripts/compare_port_timing.tcl $(PORT_TOLERANCE) $(PORT_DIR)/bad/liberty_SS.txt \
-	    $(PORT_DIR)/netlist_SS.txt > $(PORT_DIR)/bad/compare.log; then \
-	    cat $(PORT_DIR)/bad/compare.log; \
-	    echo "check-views-bad: the comparison passed a view with one arc moved"; exit 1; fi
-	cat $(PORT_DIR)/bad/compare.log
-	grep -q '^MISS setup s_axis_rx_tvalid:' $(PORT_DIR)/bad/compare.log
+	PORT_VIEW=liberty PORT_CORNER=SS PORT_TABLE=$(PORT_DIR)/bad/liberty_SS_early.txt \
+	    PORT_LIBERTY=views/$(DESIGN)_SS.lib PORT_LIBERTY_EARLY=$(PORT_DIR)/bad/$(DESIGN)_SS_early.lib \
+	    PORT_SDC=views/$(DESIGN)_func_SS.sdc \
+	    $(PORT_TIMING) > $(PORT_DIR)/bad/liberty_SS_early.log 2>&1
+	for view in liberty_SS liberty_SS_early; do \
+	    if tclsh scripts/compare_port_timing.tcl $(PORT_TOLERANCE) $(PORT_DIR)/bad/$$view.txt \
+	        $(PORT_DIR)/netlist_SS.txt > $(PORT_DIR)/bad/compare_$$view.log; then \
+	        cat $(PORT_DIR)/bad/compare_$$view.log; \
+	        echo "check-views-bad: the comparison passed $$view with one arc moved"; exit 1; fi; \
+	    cat $(PORT_DIR)/bad/compare_$$view.log; \
+	done
+	grep -q '^MISS setup s_axis_rx_tvalid:' $(PORT_DIR)/bad/compare_liberty_SS.log
+	grep -q '^MISS hold m_axis_eq_tvalid:' $(PORT_DIR)/bad/compare_liberty_SS_early.log
 
 # Port-register spread by corner, hold buffers and their power at TT in one database
 # (TREE_ODB), with extracted parasitics when TREE_SPEF names them. HOLD_VCD with

@@ -10,6 +10,8 @@ set views [list \
     [list $design.lef              final.lef                committed flow/arklow_mdet/abstract.tcl] \
     [list ${design}_SS.lib         ${design}_SS.lib         committed flow/arklow_mdet/liberty.tcl] \
     [list ${design}_FF.lib         ${design}_FF.lib         committed flow/arklow_mdet/liberty.tcl] \
+    [list ${design}_SS_early.lib   ${design}_SS_early.lib   committed flow/arklow_mdet/liberty.tcl] \
+    [list ${design}_FF_early.lib   ${design}_FF_early.lib   committed flow/arklow_mdet/liberty.tcl] \
     [list ${design}_func_SS.sdc    ${design}_func_SS.sdc    committed flow/arklow_mdet/constraints.tcl] \
     [list ${design}_func_FF.sdc    ${design}_func_FF.sdc    committed flow/arklow_mdet/constraints.tcl] \
     [list ${design}_shift_SS.sdc   ${design}_shift_SS.sdc   committed flow/arklow_mdet/constraints.tcl] \

@@ -7,7 +7,7 @@ set table_path $::env(PORT_TABLE)
 sta::set_thread_count $::env(THREADS)
 
 if {$view eq "liberty"} {
-    set inputs [list $::env(PORT_SDC) $::env(PORT_LIBERTY)]
+    set inputs [list $::env(PORT_SDC) $::env(PORT_LIBERTY) $::env(PORT_LIBERTY_EARLY)]
 } else {
     set inputs [list $::env(PORT_SDC) $::env(PORT_NETLIST) $::env(PORT_SPEF)]
 }
@@ -23,12 +23,14 @@ foreach lib $libs($corner) {
     read_liberty $lib
 }
 
-# The Liberty view is a cell, so it is timed in the wrapper. The netlist is timed as its
+# The Liberty view is a cell, so it is timed in the wrapper, with the late view on late
+# paths and the early view on early ones. The netlist is timed as its
 # own top, because read_spef -path leaves the block's port nets unannotated when a
 # wrapper drives them (all 336 port drivers in a trial). The wrapper's ports carry the
 # block's names, so one SDC serves both.
 if {$view eq "liberty"} {
-    read_liberty $::env(PORT_LIBERTY)
+    read_liberty -max $::env(PORT_LIBERTY)
+    read_liberty -min $::env(PORT_LIBERTY_EARLY)
     read_verilog $root/tests/views/wrapper.v
     link_design arklow_mdet_wrapper
 } else {

@@ -31,6 +31,14 @@ committed = "views/arklow_mdet_FF.lib"
 built = "build/arklow_mdet/arklow_mdet_FF.lib"
 
 [[rebuilt]]
+committed = "views/arklow_mdet_SS_early.lib"
+built = "build/arklow_mdet/arklow_mdet_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/arklow_mdet_FF_early.lib"
+built = "build/arklow_mdet/arklow_mdet_FF_early.lib"
+
+[[rebuilt]]
 committed = "views/arklow_mdet_func_SS.sdc"
 built = "build/arklow_mdet/arklow_mdet_func_SS.sdc"
 
