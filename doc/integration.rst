@@ -11,8 +11,10 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The block's present sign-off is run ``2026-12-21-fourth-signoff``, and the
-hand-off views were written from its final database in run ``2026-12-21-views``.
+table. The block's present sign-off is run ``2026-12-21-fifth-signoff``, and the
+committed hand-off views were written from its final database, the early Liberty
+views in run ``2026-12-21-early-views``. Figures from the fourth run's views
+(run ``2026-12-21-views``) are named as such.
 Figures that pass through the register files rest on their typical-only timing
 view and are estimates.
 
@@ -284,7 +286,8 @@ repository holds no netlist, SPEF or GDS. Each of them comes out byte for byte t
 same from the same database, so ``views/manifest.txt`` identifies it by size and
 SHA-256. The manifest also names the generator of every view, the commit whose
 scripts wrote them and the hash of ``final.odb``. The committed views are those of
-run ``2026-12-21-views``.
+run ``2026-12-21-fifth-signoff``, with the early views of run
+``2026-12-21-early-views``.
 
 =======================================  =========  =============================================
 File                                     Kept       Contents
@@ -294,6 +297,8 @@ File                                     Kept       Contents
 ``views/arklow_mdet_SS.lib``             committed  timing view at SS, 0.63 V, 100 C, functional
                                                     mode
 ``views/arklow_mdet_FF.lib``             committed  timing view at FF, functional mode
+``views/arklow_mdet_SS_early.lib``       committed  early timing views at SS and FF, for
+``views/arklow_mdet_FF_early.lib``                  ``read_liberty -min``
 ``views/arklow_mdet_func_SS.sdc``        committed  constraints of each mode at each corner, with
 ``views/arklow_mdet_func_FF.sdc``                   the port budgets as plain delays against the
 ``views/arklow_mdet_shift_SS.sdc``                  clock ports
@@ -352,33 +357,42 @@ clock-to-output arc for each output edge, the pin capacitances, and the insertio
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pins. Their
 ``area`` (21,318 um2) is that of the cells, not of the outline.
 
-``make check-views`` times a wrapper around each Liberty view, and the block's own
+``write_timing_model`` writes late paths alone, and OpenSTA times early paths
+with each pin's capacitance at the low end of the range that the kit's cell views
+give it, which brings the clock to the output registers about 11 ps sooner at SS.
+Each corner therefore has an early view too, written from copies of the cell views
+with every range closed at its low end. It differs from the late view only in its
+clock-to-output arcs and pin capacitances, and the top reads it for early paths:
+
+::
+
+   read_liberty -max views/arklow_mdet_SS.lib
+   read_liberty -min views/arklow_mdet_SS_early.lib
+
+``make check-views`` times a wrapper around each pair of Liberty views, and the block's own
 netlist with its SPEF, under the committed functional SDC view of that corner with
 its derates taken off, since the views carry nominal delays. It compares every
 port's setup and hold slack and each clock's insertion, which must agree within
-9.4 ps (1% of the core period). In run ``2026-12-21-views``, on the final database
-of run ``2026-12-21-fourth-signoff``:
+9.4 ps (1% of the core period). On the final database of run
+``2026-12-21-fifth-signoff``, with the early views of run ``2026-12-21-early-views``:
 
 =================================  ==============  ==============
 Figure, Liberty less netlist       SS              FF
 =================================  ==============  ==============
-setup, inputs                      -0.8 to +3.9    +0.0 to +3.2
-setup, outputs                     +2.6 to +6.5    -0.3 to +2.8
-hold, inputs                       -3.2 to +2.1    -3.0 to +0.2
-hold, ``m_axis_*``                 +15.9 to +18.9  +10.6 to +12.1
-hold, ``ring_out_*``               +3.3 to +3.8    +2.4 to +2.8
-hold, ``scan_out``                 +2.8 to +23.8   +2.3 to +14.2
-clock insertion                    -5.4 to -1.8    -2.0 to +0.9
+setup, inputs                      -1.8 to +3.4    -0.5 to +2.8
+setup, outputs                     +2.6 to +6.1    -0.3 to +2.4
+hold, inputs                       -3.1 to +2.1    -3.1 to +0.1
+hold, ``m_axis_*``                 -3.7 to -2.9    -0.5 to +0.2
+hold, ``ring_out_*``               -5.8 to -5.6    -2.4 to -2.2
+hold, ``scan_out``                 -5.8 to -2.9    -2.5 to +0.1
+clock insertion                    -5.4 to -2.2    -2.1 to +0.7
 =================================  ==============  ==============
 
-Figures are in ps. In the slack rows a positive figure means that the view
-promises more slack than the netlist has. The comparison fails on the outputs'
-hold, a miss that stands in ``signoff/pending``. The committed views do not carry
-four things, and the top must allow for each:
+Figures are in ps. In the slack rows a positive figure means that the views
+promise more slack than the netlist has. The comparison passes, with 6.1 ps the
+largest difference. The views do not carry three things, and the top must allow
+for each:
 
-* Hold at the outputs. ``write_timing_model`` writes one clock-to-output arc per
-  edge, from the late path, so a hold check at ``m_axis_*`` or ``scan_out`` reads up
-  to 24 ps more slack from the view than from the netlist.
 * On-chip variation. A derate at the top scales the clock-to-output arcs, but the
   setup and hold arcs of the inputs fold the internal data path and clock insertion
   into one figure, which no derate reaches. With the block's 5% derates on both

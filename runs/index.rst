@@ -96,3 +96,6 @@ placement are the same. Its clock-tree and global-route rows are the flow's coun
 with taps, and its global-route row is after repair (-41.6 ps before). Its routed
 row has sign-off's figures, from ``signoff run --record`` at 9070502 on the database
 after the ECO's 19 SLVT swaps (+2.5 ps before them).
+
+Run ``2026-12-21-early-views`` added early Liberty views written from the fifth run's
+final database and has no row, since it changed no database.

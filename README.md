@@ -25,8 +25,9 @@ The block is signed off at the RTL of commit `0a02ab3`: run
 them) from `signoff run --record` at `9070502`, on a database built by `make -j3
 signoff THREADS=12` from a clean clone of `3aeeff6` (`f103007` from the finish
 stage on) with an empty build folder. Two of the project's own checks miss and
-stand in `signoff/pending`: stage balance (5 of 27 stages short) and the Liberty
-views' output hold. After that run the third stage-balance retiming was merged
+stood in `signoff/pending`: stage balance (5 of 27 stages short) and the Liberty
+views' output hold. The second is closed since by early Liberty views written from
+the same database (`runs/2026-12-21-early-views.rst`). After that run the third stage-balance retiming was merged
 (`347e434`). It changes the RTL of four units with the latencies unchanged, and at
 global route it leaves only `gj_recip_s3` short (1 of 26 stages), but it has not
 been routed or signed off, so the committed views and every routed figure below
@@ -58,7 +59,7 @@ the RTL of `0a02ab3`, except the four-lane figures, which come from
 | Stage balance | 75% to 100% of 913 ps a stage | **miss**: 5 of 27 stages under, shortest `interp_s5` at 298 ps |
 | Register fanout | at most 32 loads | 31 |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | setup within 6.1 ps, insertion within 5.4 ps; **miss**: output hold up to 25.2 ps optimistic |
+| Liberty views | port timing as the netlist | late and early views within 6.1 ps of the netlist in setup, hold and insertion (`runs/2026-12-21-early-views.rst`) |
 
 ## Open
 
@@ -69,9 +70,10 @@ the RTL of `0a02ab3`, except the four-lane figures, which come from
   because it and `gj_s9` together hold 1,298 ps, less than two stages in the window
   need. The retimed RTL needs a whole back-end run, then its views committed, before
   a release run.
-* The Liberty views read output hold up to 25 ps optimistic, since
-  `write_timing_model` writes each clock-to-output arc from the late path only.
-  `doc/integration.rst` tells the top to time port hold flat.
+* The Liberty views fold each port's internal path into one figure that no derate
+  at the top reaches, so with the block's 5% derates the inputs' setup and hold
+  read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
+  paths within 40 ps of their limits flat.
 * Hold at FF has 3.1 ps of margin. Setup came out 2.5 ps before the ECO, which
   then took 19 cells to SLVT; the cause of the lower setup margin since the tree
   change was not traced.
