@@ -15,7 +15,7 @@ VIEWS := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v $(BU
     $(VIEW_LIBS) $(VIEW_EARLY_LIBS) $(VIEW_SDCS) $(VIEW_REPORTS)
 export PLACED
 
-.PHONY: power-sources tree-figures worst-paths scan cts global-route route eco finish build-views views check-views check-views-bad scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
+.PHONY: power-sources tree-figures view-figures worst-paths scan cts global-route route eco finish build-views views check-views check-views-bad scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
 
 scan: $(BUILD_DIR)/scanned.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -240,6 +240,11 @@ check-views-bad: $(PORT_DIR)/netlist_SS.txt
 	done
 	grep -q '^MISS setup s_axis_rx_tvalid:' $(PORT_DIR)/bad/compare_liberty_SS.log
 	grep -q '^MISS hold m_axis_eq_tvalid:' $(PORT_DIR)/bad/compare_liberty_SS_early.log
+
+# Pins, port delays, clock insertion and clock pin loads of the committed views, for the
+# integration notes
+view-figures:
+	python3 scripts/view_figures.py views
 
 # Port-register spread by corner, hold buffers and their power at TT in one database
 # (TREE_ODB), with extracted parasitics when TREE_SPEF names them. HOLD_VCD with
