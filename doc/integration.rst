@@ -11,12 +11,11 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The block's present sign-off is run ``2026-12-21-fifth-signoff``, and the
-committed hand-off views were written from its final database, the early Liberty
-views in run ``2026-12-21-early-views``. Figures from the fourth run's views
-(run ``2026-12-21-views``) are named as such.
-Figures that pass through the register files rest on their typical-only timing
-view and are estimates.
+table. The committed hand-off views, the early Liberty views among them, were
+written from the final database of run ``2026-12-21-sixth-signoff``. The block's
+present sign-off is run ``2026-12-21-fifth-signoff``, and figures from sign-off
+and from other measurements name their own runs. Figures that pass through the
+register files rest on their typical-only timing view and are estimates.
 
 Outline and pins
 ----------------
@@ -33,7 +32,7 @@ Pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and o
 M5 on the north and south edges. Every pin sits on a track of its layer as the kit
 lays them out (pitch 0.048 um, first track 0.012 um from the origin). Positions
 below are measured along the edge from the block's south-west corner, as the
-abstract of run ``2026-12-21-views`` has them. The budgets are those of the
+abstract of run ``2026-12-21-sixth-signoff`` has them. The budgets are those of the
 functional mode unless the table says otherwise. Every input, the clocks included,
 is driven by a ``BUFx4_ASAP7_75t_L`` in the block's SDC, and the outputs carry the
 loads in the table. These are the conditions under which the block was closed, and
@@ -42,32 +41,32 @@ the top's own drivers and loads take their place.
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 Ports              Edge   Layer  Pins  Place (um)        Clock       Budget                      Load
 =================  =====  =====  ====  ================  ==========  ==========================  ======
-``s_axis_est_*``   west   M4     51    y 31.2 to 39.4    core_clk    input 380 ps
-``s_axis_rx_*``    west   M4     50    y 31.3 to 40.9    core_clk    input 380 ps
-``rst_n``          west   M4     1     y 39.8            none        at most 941 ps
-``m_axis_eq_*``    east   M4     194   y 53.7 to 124.2   core_clk    output 420 ps               12 fF
-``ring_in_*``      north  M5     9     x 215.9 to 221.4  ring_clk    input 4 ns
-``ring_out_*``     north  M5     9     x 220.5 to 222.1  ring_clk    output 4 ns                 8 fF
-``ring_clk``       north  M5     1     x 221.0
-``ring_rst_n``     north  M5     1     x 222.0           none        at most 8 ns
+``s_axis_est_*``   west   M4     51    y 31.2 to 39.7    core_clk    input 380 ps
+``s_axis_rx_*``    west   M4     50    y 31.6 to 40.9    core_clk    input 380 ps
+``rst_n``          west   M4     1     y 31.3            none        at most 941 ps
+``m_axis_eq_*``    east   M4     194   y 52.3 to 124.2   core_clk    output 420 ps               12 fF
+``ring_in_*``      north  M5     9     x 216.0 to 220.3  ring_clk    input 4 ns
+``ring_out_*``     north  M5     9     x 217.5 to 221.2  ring_clk    output 4 ns                 8 fF
+``ring_clk``       north  M5     1     x 213.6
+``ring_rst_n``     north  M5     1     x 219.8           none        at most 8 ns
 ``core_clk``       south  M5     1     x 20.0
-``scan_en``        south  M5     1     x 12.3            static      0 in func, 1 in shift
-``scan_in[8:0]``   south  M5     9     x 12.4 to 13.2    shift       input 1.5 ns in shift
-``scan_out[8:0]``  south  M5     9     x 11.5 to 12.2,   shift       output 1.5 ns in shift,     8 fF
-                                       and 119.3                     420 ps in func
+``scan_en``        south  M5     1     x 11.9            static      0 in func, 1 in shift
+``scan_in[8:0]``   south  M5     9     x 12.0 to 12.8    shift       input 1.5 ns in shift
+``scan_out[8:0]``  south  M5     9     x 11.5 to 37.8,   shift       output 1.5 ns in shift,     8 fF
+                                       and 219.1                     420 ps in func
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 
 That is 102 pins on the west edge, 194 on the east, 20 on the north and 20 on the
-south. The scan pins stand together near the south-west corner, except
-``scan_out[5]`` at x 119.3 um. Every budget is counted from the block's mean
-register clock arrival, and its minimum is 0 in every case. An input budget of
-380 ps means that the data may reach the pin up to 380 ps after the clock edge at
-that mean arrival. An output budget of 420 ps means that the top needs the data
-420 ps before the next edge. The 380 ps input budget assumes that the channel
-estimator abuts the west edge, and the 420 ps output budget that the demapper is
-one block away to the east. The scan budgets of chains 0 to 7 count from
-``core_clk`` and those of chain 8 from ``ring_clk``. In ``shift`` the functional
-ports keep their functional budgets.
+south. The scan pins lie near the south-west corner, within x 11.5 to 37.8 um,
+except ``scan_out[5]`` at x 219.1 um near the south-east corner. Every budget is
+counted from the block's mean register clock arrival, and its minimum is 0 in
+every case. An input budget of 380 ps means that the data may reach the pin up to
+380 ps after the clock edge at that mean arrival. An output budget of 420 ps means
+that the top needs the data 420 ps before the next edge. The 380 ps input budget
+assumes that the channel estimator abuts the west edge, and the 420 ps output
+budget that the demapper is one block away to the east. The scan budgets of
+chains 0 to 7 count from ``core_clk`` and those of chain 8 from ``ring_clk``. In
+``shift`` the functional ports keep their functional budgets.
 
 The resets, and the scan inputs in ``func``, are bounded by ``set_max_delay
 -ignore_clock_latency`` to one period of the domain that each enters (941 ps, or
@@ -89,48 +88,53 @@ Corner   Mean arrival at the         Reference register in       Insertion in th
          registers after             ``func``, early and late    view, earliest to latest
          ``core_clk``
 =======  ==========================  ==========================  ============================
-SS       388.5 ps                    357.9 and 419.0 ps          331.3 to 472.5 ps
+SS       388.5 ps                    391.8 and 451.2 ps          370.4 to 450.9 ps
 TT       not recorded                not recorded                no TT view
-FF       not recorded (about 240 ps  221.7 and 257.4 ps          210.3 to 310.4 ps
+FF       not recorded (about 263 ps  244.8 and 281.0 ps          234.4 to 297.5 ps
          from the reference
          register)
 =======  ==========================  ==========================  ============================
 
-The committed views now come from run ``2026-12-21-fifth-signoff``, whose clock
-tree puts the port registers on groups of their own. Its sign-off gives the mean
-arrival as 389.7 ps at SS, 294.0 ps at TT and 240.4 ps at FF, and its port registers
-lie within 25.1, 21.5 and 19.6 ps of it. The other clock figures on this page are
-the fourth run's and were not read again from the new views.
+Run ``2026-12-21-fifth-signoff`` was the first whose clock tree puts the port
+registers on groups of their own. Its sign-off gives the mean arrival as 389.7 ps
+at SS, 294.0 ps at TT and 240.4 ps at FF, and its port registers lie within 25.1,
+21.5 and 19.6 ps of it. The reference register and the insertion in the table
+come from the views of run ``2026-12-21-sixth-signoff``, for which no sign-off is
+recorded yet.
 
 The mean at SS is sign-off's own measure, from the ``clocks`` check of the first
 sign-off in run ``2026-12-21-fourth-signoff`` (``mean 0.3885``), before the ECO
-that gave six clock buffers their SLVT twins. The reference register is the one
-whose arrival sign-off finds nearest the mean. Its arrivals are those written into
-the functional SDC views in run ``2026-12-21-views``, on the database after the
-ECO, with the block's 5% derates. At SS their midpoint (388.5 ps) equals
-sign-off's mean, and at FF it gives about 240 ps, for which sign-off's own figure
-was not recorded. The insertion is the rising edge's ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the Liberty views of run ``2026-12-21-views``, in
-nominal delays. It spans every register and register file, the gated ones
-included, so neither end is the mean. In ``shift`` the clock gates are open and
-the reference register changes, to 371.3 and 426.4 ps at SS and 234.3 and 269.0 ps
-at FF. Sign-off's ``clocks`` check ran at TT too and found every port register
-within 40.2 ps of the mean there, but no arrival or insertion at TT is recorded,
-and the views have no TT corner.
+that gave six clock buffers their SLVT twins. It belongs to that run's database
+and lies 33 ps below the reference register's midpoint in the present views. The
+reference register is the one whose arrival sign-off finds nearest the mean. Its
+arrivals are those written into the functional SDC views of run
+``2026-12-21-sixth-signoff``, with the block's 5% derates, and their midpoint is
+421.5 ps at SS and 262.9 ps at FF. In the views of the fourth and fifth runs the
+midpoint equalled sign-off's mean wherever sign-off recorded one, so the FF row
+takes about 263 ps from it. The insertion is the rising edge's
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run
+``2026-12-21-sixth-signoff``, in nominal delays. It spans every register and
+register file, the gated ones included, so neither end is the mean. In ``shift``
+the clock gates are open and the reference register changes, to 395.9 and
+456.2 ps at SS and 251.1 and 285.6 ps at FF. In run ``2026-12-21-fourth-signoff``
+sign-off's ``clocks`` check ran at TT too and found every port register within
+40.2 ps of the mean there, but no arrival or insertion at TT is recorded, and the
+views have no TT corner.
 
 In run ``2026-12-21-fourth-signoff`` the port registers of ``core_clk`` are
 clocked at most 39.2 ps (SS), 40.2 ps (TT) and 43.3 ps (FF) from the mean, against
 sign-off's limit of 47.05 ps, and the clock-pin slew is 23.7 ps at TT. The block
 was closed with ``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge,
 so the top should deliver an edge at least as sharp. The clock pins load the top
-with 9.2 fF (``core_clk``) and 4.7 fF (``ring_clk``) at SS in the Liberty views.
+with 12.2 fF (``core_clk``) and 4.4 fF (``ring_clk``) at SS in the Liberty views of
+run ``2026-12-21-sixth-signoff`` (11.7 and 3.8 fF in the early views).
 
 ``ring_clk`` is asynchronous to ``core_clk``. Its reference register is clocked
-78.8 and 93.0 ps after the pin at SS and 48.7 and 57.0 ps at FF, and the Liberty
-views give an insertion of 68.3 to 77.2 ps at SS and 43.7 to 49.9 ps at FF (run
-``2026-12-21-views``). No port of the block is timed against both clocks, and
-every crossing between them is inside the block. A register access crosses by a
-handshake. The ring node holds the request words steady and toggles a request bit,
+77.6 and 91.5 ps after the pin at SS and 47.8 and 55.9 ps at FF, and the Liberty
+views give an insertion of 69.1 to 76.4 ps at SS and 43.7 to 49.2 ps at FF (run
+``2026-12-21-sixth-signoff``). No port of the block is timed against both clocks,
+and every crossing between them is inside the block. A register access crosses by
+a handshake. The ring node holds the request words steady and toggles a request bit,
 which the core samples through a two-flop synchronizer (``sync_2ff``), and the
 core answers the same way with its own toggle and held answer words. The block's
 SDC bounds every path between the clocks to one core period with ``set_max_delay
@@ -285,9 +289,8 @@ netlist, the parasitics and the layout stay in the build folder, since the
 repository holds no netlist, SPEF or GDS. Each of them comes out byte for byte the
 same from the same database, so ``views/manifest.txt`` identifies it by size and
 SHA-256. The manifest also names the generator of every view, the commit whose
-scripts wrote them and the hash of ``final.odb``. The committed views are those of
-run ``2026-12-21-fifth-signoff``, with the early views of run
-``2026-12-21-early-views``.
+scripts wrote them and the hash of ``final.odb``. The committed views, the early
+Liberty views among them, are those of run ``2026-12-21-sixth-signoff``.
 
 =======================================  =========  =============================================
 File                                     Kept       Contents
@@ -326,21 +329,21 @@ is nearest the mean (``-reference_pin``, found by sign-off's ``at_mean_arrival``
 That register is inside the block, so the SDC views state each budget against the
 clock port with the register's arrival at that corner added, the late arrival to a
 ``-max`` delay and the early one to a ``-min`` delay, as STA takes them. From the
-views of run ``2026-12-21-views``:
+views of run ``2026-12-21-sixth-signoff``:
 
 =================================  ===============  ===============  ===============  ===============
 Port, delay in ps (max / min)      func SS          func FF          shift SS         shift FF
 =================================  ===============  ===============  ===============  ===============
-``s_axis_*`` input                 799.0 / 357.9    637.4 / 221.7    806.4 / 371.3    649.0 / 234.3
-``m_axis_*`` output                1.0 / -357.9     162.6 / -221.7   -6.4 / -371.3    151.0 / -234.3
-``ring_in_*`` input                4093.0 / 78.8    4057.0 / 48.7    4093.0 / 78.8    4057.0 / 48.7
-``ring_out_*`` output              3907.0 / -78.8   3943.0 / -48.7   3907.0 / -78.8   3943.0 / -48.7
-``scan_in[7:0]`` input             bound only       bound only       1926.4 / 371.3   1769.0 / 234.3
-``scan_out[7:0]`` output           1.0 / -357.9     162.6 / -221.7   1073.6 / -371.3  1231.0 / -234.3
+``s_axis_*`` input                 831.2 / 391.8    661.0 / 244.8    836.2 / 395.9    665.6 / 251.1
+``m_axis_*`` output                -31.2 / -391.8   139.0 / -244.8   -36.2 / -395.9   134.4 / -251.1
+``ring_in_*`` input                4091.5 / 77.6    4055.9 / 47.8    4091.5 / 77.6    4055.9 / 47.8
+``ring_out_*`` output              3908.5 / -77.6   3944.1 / -47.8   3908.5 / -77.6   3944.1 / -47.8
+``scan_in[7:0]`` input             bound only       bound only       1956.2 / 395.9   1785.6 / 251.1
+``scan_out[7:0]`` output           -31.2 / -391.8   139.0 / -244.8   1043.8 / -395.9  1214.4 / -251.1
 =================================  ===============  ===============  ===============  ===============
 
-The 380 ps input budget at SS in ``func`` is thus 799.0 ps after the edge at
-``core_clk``, because the reference register is clocked 419.0 ps after it. There
+The 380 ps input budget at SS in ``func`` is thus 831.2 ps after the edge at
+``core_clk``, because the reference register is clocked 451.2 ps after it. There
 is no TT view.
 
 Liberty views
@@ -355,7 +358,7 @@ tables. The views carry the setup and hold arcs of the inputs against ``core_clk
 and ``ring_clk``, with the internal path and the clock insertion folded in, one
 clock-to-output arc for each output edge, the pin capacitances, and the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pins. Their
-``area`` (21,318 um2) is that of the cells, not of the outline.
+``area`` (21,119 um2) is that of the cells, not of the outline.
 
 ``write_timing_model`` writes late paths alone, and OpenSTA times early paths
 with each pin's capacitance at the low end of the range that the kit's cell views
@@ -457,22 +460,22 @@ which can change how many of them it gets (see Supplies).
 
 One ``core_clk`` tree at the top feeds all twelve copies. The top must deliver the
 edge at each copy's pin ahead of its own registers that exchange stream data with
-that copy, by the copy's mean register arrival (388.5 ps at SS, about 240 ps at
+that copy, by the copy's mean register arrival (388.5 ps at SS, about 263 ps at
 FF), because the 380 ps and 420 ps budgets are counted from that arrival. A tool
-that balances the pin to the Liberty view's ``max_clock_tree_path`` (472.5 ps at
-SS) or ``min_clock_tree_path`` (331.3 ps) will place it wrong by 84 or 57 ps. The
+that balances the pin to the Liberty view's ``max_clock_tree_path`` (450.9 ps at
+SS) or ``min_clock_tree_path`` (370.4 ps) will place it wrong by 62 or 18 ps. The
 copies exchange no data on ``core_clk``, so they need no balancing against one
 another unless the top chains their scan chains.
 
 The ring links neighbouring copies on ``ring_clk``. Its two 4 ns budgets add up to
-the 8 ns period, but in the SS view of run ``2026-12-21-views`` a ring output
-changes at most 228 ps after its
-``ring_clk`` pin (at 5.76 fF) and a ring input needs at most 205 ps of setup, so
-setup leaves several nanoseconds for wire and skew. Hold is the limit. In the FF
-view a ring output changes at least 106 ps after its pin and a ring input needs at
-most 19.9 ps of hold. With the 8 ps hold uncertainty and the view's 2.8 ps of
-optimism, the receiving copy's ``ring_clk`` pin may therefore lag the sending
-copy's by about 75 ps, plus the wire delay between them.
+the 8 ns period, but in the SS view of run ``2026-12-21-sixth-signoff`` a ring
+output changes at most 225 ps after its ``ring_clk`` pin (at 5.76 fF) and a ring
+input needs at most 209 ps of setup, so setup leaves several nanoseconds for wire
+and skew. Hold is the limit. In the early FF view, which the top reads for hold, a
+ring output changes at least 101 ps after its pin and a ring input needs at most
+17.7 ps of hold. With the 8 ps hold uncertainty and the view's 2.8 ps of optimism,
+the receiving copy's ``ring_clk`` pin may therefore lag the sending copy's by about
+72 ps, plus the wire delay between them.
 
 Each copy has its own nine chains on 19 scan pins (``scan_en``, ``scan_in[8:0]``
 and ``scan_out[8:0]``), 108 chains and 228 pins for the twelve. ``scan_en`` is
