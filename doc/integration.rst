@@ -11,10 +11,9 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The committed hand-off views, the early Liberty views among them, were
-written from the final database of run ``2026-12-21-sixth-signoff``. The block's
-present sign-off is run ``2026-12-21-fifth-signoff``, and figures from sign-off
-and from other measurements name their own runs. Figures that pass through the
+table. The block's present sign-off is run ``2026-12-21-sixth-signoff``, and the
+committed hand-off views, the early Liberty views among them, were written from
+its final database. Figures from earlier runs name their own. Figures that pass through the
 register files rest on their typical-only timing view and are estimates.
 
 Outline and pins
@@ -88,44 +87,27 @@ Corner   Mean arrival at the         Reference register in       Insertion in th
          registers after             ``func``, early and late    view, earliest to latest
          ``core_clk``
 =======  ==========================  ==========================  ============================
-SS       388.5 ps                    391.8 and 451.2 ps          370.4 to 450.9 ps
-TT       not recorded                not recorded                no TT view
-FF       not recorded (about 263 ps  244.8 and 281.0 ps          234.4 to 297.5 ps
-         from the reference
-         register)
+SS       421.5 ps                    391.8 and 451.2 ps          370.4 to 450.9 ps
+TT       319.8 ps                    no TT view                  no TT view
+FF       262.9 ps                    244.8 and 281.0 ps          234.4 to 297.5 ps
 =======  ==========================  ==========================  ============================
 
-Run ``2026-12-21-fifth-signoff`` was the first whose clock tree puts the port
-registers on groups of their own. Its sign-off gives the mean arrival as 389.7 ps
-at SS, 294.0 ps at TT and 240.4 ps at FF, and its port registers lie within 25.1,
-21.5 and 19.6 ps of it. The reference register and the insertion in the table
-come from the views of run ``2026-12-21-sixth-signoff``, for which no sign-off is
-recorded yet.
+All figures are from run ``2026-12-21-sixth-signoff``. The mean is sign-off's own
+measure, from its ``clocks`` check. The reference register is the one whose
+arrival sign-off finds nearest the mean. Its arrivals are those written into the
+functional SDC views, with the block's 5% derates, and their midpoint equals the
+mean at SS and FF. The insertion is the rising edge's ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the Liberty views, in nominal delays. It spans every
+register and register file, the gated ones included, so neither end is the mean.
+In ``shift`` the clock gates are open and the reference register changes, to
+395.9 and 456.2 ps at SS and 251.1 and 285.6 ps at FF.
 
-The mean at SS is sign-off's own measure, from the ``clocks`` check of the first
-sign-off in run ``2026-12-21-fourth-signoff`` (``mean 0.3885``), before the ECO
-that gave six clock buffers their SLVT twins. It belongs to that run's database
-and lies 33 ps below the reference register's midpoint in the present views. The
-reference register is the one whose arrival sign-off finds nearest the mean. Its
-arrivals are those written into the functional SDC views of run
-``2026-12-21-sixth-signoff``, with the block's 5% derates, and their midpoint is
-421.5 ps at SS and 262.9 ps at FF. In the views of the fourth and fifth runs the
-midpoint equalled sign-off's mean wherever sign-off recorded one, so the FF row
-takes about 263 ps from it. The insertion is the rising edge's
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty views of run
-``2026-12-21-sixth-signoff``, in nominal delays. It spans every register and
-register file, the gated ones included, so neither end is the mean. In ``shift``
-the clock gates are open and the reference register changes, to 395.9 and
-456.2 ps at SS and 251.1 and 285.6 ps at FF. In run ``2026-12-21-fourth-signoff``
-sign-off's ``clocks`` check ran at TT too and found every port register within
-40.2 ps of the mean there, but no arrival or insertion at TT is recorded, and the
-views have no TT corner.
-
-In run ``2026-12-21-fourth-signoff`` the port registers of ``core_clk`` are
-clocked at most 39.2 ps (SS), 40.2 ps (TT) and 43.3 ps (FF) from the mean, against
-sign-off's limit of 47.05 ps, and the clock-pin slew is 23.7 ps at TT. The block
-was closed with ``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge,
-so the top should deliver an edge at least as sharp. The clock pins load the top
+The clock tree puts the port registers of each edge on groups of their own, so
+those of ``core_clk`` are clocked at most 25.7 ps (SS), 21.7 ps (TT) and 19.6 ps
+(FF) from the mean, against sign-off's limit of 47.05 ps, with no ECO on the
+clock. The clock-pin slew is 28.3 ps at TT. The block was closed with
+``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge, so the top
+should deliver an edge at least as sharp. The clock pins load the top
 with 12.2 fF (``core_clk``) and 4.4 fF (``ring_clk``) at SS in the Liberty views of
 run ``2026-12-21-sixth-signoff`` (11.7 and 3.8 fF in the early views).
 
@@ -175,13 +157,14 @@ Scan
 
 Full scan uses the kit's mux scan flop, with nine chains that never mix the
 clocks, so no chain needs a lockup latch. The lengths are those of the final
-netlist of run ``2026-12-21-fourth-signoff``, as the scan flush of run
-``2026-12-21-mutant-survivors`` counted them (13,568 flops in all):
+netlist of run ``2026-12-21-sixth-signoff``, as its scan flush counted them
+(13,500 flops in all):
 
 =======  ============  ==========  ================================
 Chain    Clock         Flops       Ports
 =======  ============  ==========  ================================
-0 to 7   ``core_clk``  1,680 each  ``scan_in[7:0]``, ``scan_out[7:0]``
+0 to 7   ``core_clk``  1,671 or    ``scan_in[7:0]``, ``scan_out[7:0]``
+                       1,672
 8        ``ring_clk``  128         ``scan_in[8]``, ``scan_out[8]``
 =======  ============  ==========  ================================
 
@@ -191,11 +174,11 @@ open. The setup uncertainty is 28 ps, the hold uncertainty 8 ps and the derates
 5%, as in ``func``. The scan inputs and outputs have 1.5 ns budgets against the
 mean arrival of their own chain's clock, ``scan_en`` has a 1.5 ns input budget,
 and the functional ports and the resets keep their functional constraints. A load
-of a core chain takes 1,680 shifts, or 8.4 us. The scan flop has only an inverted
-output, so every chain stage inverts. In run ``2026-12-21-fourth-signoff`` shift
-setup passes by 435 ps (SS), 593 ps (TT) and 679 ps (FF), shift hold by 15.9, 7.7
-and 3.5 ps, and the scan flush passes through all nine chains of the final
-netlist.
+of a core chain takes 1,672 shifts, or 8.4 us. The scan flop has only an inverted
+output, so every chain stage inverts. In run ``2026-12-21-sixth-signoff`` shift
+setup passes by 429.3 ps (SS), 586.5 ps (TT) and 672.6 ps (FF), shift hold by
+18.1, 10.9 and 1.1 ps, and the scan flush passes through all nine chains of the
+final netlist.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times its
 switching, and no mode constrains a capture cycle. The project's own scan check is
@@ -244,14 +227,14 @@ the ``VDD`` rows. Within one copy that gives 24 ``VDD`` bumps (centred at x =
 17.16 + 40i, y = 10.15 + 40j um) and 18 ``VSS`` bumps (x = 7.16 + 40i, y = 30.15 +
 40j um), since only three ``VSS`` rows fit the height.
 ``scripts/bump_sources.tcl`` writes these points into the sign-off configuration
-from the grid (``make power-sources``). Run ``2026-12-21-fourth-signoff`` read a
-static drop of 1.52% on ``VDD`` and 2.35% on ``VSS`` (16.5 mV), with the register
+from the grid (``make power-sources``). Run ``2026-12-21-sixth-signoff`` read a
+static drop of 1.58% on ``VDD`` and 2.41% on ``VSS`` (16.9 mV), with the register
 files at the specification's power.
 
 The specification's limit of 3% a rail covers the whole supply path, and the drops
-of the levels add. The block takes 1.52% on ``VDD`` and 2.35% on ``VSS``, which
-leaves the bumps, the package and the top's own grid 1.48% on ``VDD`` and 0.65% on
-``VSS`` (about 4.6 mV). The ``VSS`` share is the tight one. A top that puts the
+of the levels add. The block takes 1.58% on ``VDD`` and 2.41% on ``VSS``, which
+leaves the bumps, the package and the top's own grid 1.42% on ``VDD`` and 0.59% on
+``VSS`` (about 4.1 mV). The ``VSS`` share is the tight one. A top that puts the
 bumps elsewhere along the straps, or fewer of them over a copy, must read the
 block's drop again. The first grid trial of run ``2026-12-20-second-signoff`` read
 4.27% on ``VDD`` and 6.45% on ``VSS`` with the kit's placeholder register-file
@@ -377,30 +360,31 @@ netlist with its SPEF, under the committed functional SDC view of that corner wi
 its derates taken off, since the views carry nominal delays. It compares every
 port's setup and hold slack and each clock's insertion, which must agree within
 9.4 ps (1% of the core period). On the final database of run
-``2026-12-21-fifth-signoff``, with the early views of run ``2026-12-21-early-views``:
+``2026-12-21-sixth-signoff``, with its committed views:
 
 =================================  ==============  ==============
 Figure, Liberty less netlist       SS              FF
 =================================  ==============  ==============
-setup, inputs                      -1.8 to +3.4    -0.5 to +2.8
-setup, outputs                     +2.6 to +6.1    -0.3 to +2.4
-hold, inputs                       -3.1 to +2.1    -3.1 to +0.1
-hold, ``m_axis_*``                 -3.7 to -2.9    -0.5 to +0.2
-hold, ``ring_out_*``               -5.8 to -5.6    -2.4 to -2.2
-hold, ``scan_out``                 -5.8 to -2.9    -2.5 to +0.1
-clock insertion                    -5.4 to -2.2    -2.1 to +0.7
+setup, inputs                      -1.7 to +4.7    -0.6 to +3.8
+setup, outputs                     +1.0 to +6.0    -1.3 to +2.5
+hold, inputs                       -5.1 to +1.9    -4.2 to +0.3
+hold, ``m_axis_*``                 -2.3 to -1.4    +0.2 to +1.0
+hold, ``ring_out_*``               -5.7 to -5.5    -2.5 to -2.3
+hold, ``scan_out``                 -5.7 to -1.4    -2.4 to +1.1
+clock insertion                    -5.4 to -0.7    -2.2 to +1.6
 =================================  ==============  ==============
 
 Figures are in ps. In the slack rows a positive figure means that the views
-promise more slack than the netlist has. The comparison passes, with 6.1 ps the
+promise more slack than the netlist has. The comparison passes, with 6.0 ps the
 largest difference. The views do not carry three things, and the top must allow
 for each:
 
 * On-chip variation. A derate at the top scales the clock-to-output arcs, but the
   setup and hold arcs of the inputs fold the internal data path and clock insertion
   into one figure, which no derate reaches. With the block's 5% derates on both
-  sides, the inputs' setup reads up to 39.2 ps and their hold up to 33.4 ps
-  optimistic at SS (24.6 and 19.4 ps at FF).
+  sides, the inputs' setup read up to 39.2 ps and their hold up to 33.4 ps
+  optimistic at SS (24.6 and 19.4 ps at FF) in run ``2026-12-21-views``, on the
+  fourth run's database. That measure was not repeated on later databases.
 * The bounds on ``rst_n``, ``ring_rst_n`` and ``scan_in`` in ``func``, which are
   ``set_max_delay -ignore_clock_latency`` in the block's SDC. The views have setup
   arcs to the clocks for them instead.
@@ -411,11 +395,12 @@ Hold with the block timed flat
 
 The top should time hold at the block's ports, and any port path within 40 ps of
 its limit, flat through the netlist and SPEF, since 40 ps covers the largest
-difference recorded above (39.2 ps). Inside the block, hold passes with 3.5 ps to
-spare at FF, 7.7 ps at TT and 15.9 ps at SS in both modes (run
-``2026-12-21-fourth-signoff``). The flow repairs hold 10 ps above the SDC before
-routing, and routing took most of that back. A top that times the block flat must
-therefore add less than 3.5 ps of pessimism to the block's own hold checks at FF,
+difference recorded above (39.2 ps). Inside the block, hold passes with 1.1 ps to
+spare at FF, 10.9 ps at TT and 18.1 ps at SS in both modes (run
+``2026-12-21-sixth-signoff``). The flow repairs hold 10 ps above the SDC before
+routing, routing took all of that back and more, and the ECO's slower twins
+brought FF back to 1.1 ps. A top that times the block flat must therefore add
+less than 1.1 ps of pessimism to the block's own hold checks at FF,
 whether through a hold uncertainty above the block's 8 ps, derates beyond its 5%
 (10% on the register files) or a slower edge at ``core_clk``, or it will report
 hold misses inside the block that only a new block run can repair.
@@ -423,13 +408,13 @@ hold misses inside the block that only a new block run can repair.
 Power
 -----
 
-On the testbench's sustained workload, at TT, run ``2026-12-21-fourth-signoff``
-reads 46.7 mW for one copy, of which 19.1 mW is the register files at the
+On the testbench's sustained workload, at TT, run ``2026-12-21-sixth-signoff``
+reads 48.3 mW for one copy, of which 19.1 mW is the register files at the
 specification's figures (2.5 mW for each 128x64 and 1.5 mW for each 64x64) and
-27.6 mW the standard cells. The register files' share is thus the specification's
+29.2 mW the standard cells, 9.8 mW of it in the clock. The register files' share is thus the specification's
 figure rather than a measurement, and the kit's own register-file power is a
 placeholder that sign-off leaves out. Twelve copies on that workload draw about
-560 mW.
+580 mW.
 
 Twelve copies
 -------------
@@ -460,10 +445,10 @@ which can change how many of them it gets (see Supplies).
 
 One ``core_clk`` tree at the top feeds all twelve copies. The top must deliver the
 edge at each copy's pin ahead of its own registers that exchange stream data with
-that copy, by the copy's mean register arrival (388.5 ps at SS, about 263 ps at
+that copy, by the copy's mean register arrival (421.5 ps at SS, 262.9 ps at
 FF), because the 380 ps and 420 ps budgets are counted from that arrival. A tool
 that balances the pin to the Liberty view's ``max_clock_tree_path`` (450.9 ps at
-SS) or ``min_clock_tree_path`` (370.4 ps) will place it wrong by 62 or 18 ps. The
+SS) or ``min_clock_tree_path`` (370.4 ps) will place it wrong by 29 or 51 ps. The
 copies exchange no data on ``core_clk``, so they need no balancing against one
 another unless the top chains their scan chains.
 
@@ -473,9 +458,10 @@ output changes at most 225 ps after its ``ring_clk`` pin (at 5.76 fF) and a ring
 input needs at most 209 ps of setup, so setup leaves several nanoseconds for wire
 and skew. Hold is the limit. In the early FF view, which the top reads for hold, a
 ring output changes at least 101 ps after its pin and a ring input needs at most
-17.7 ps of hold. With the 8 ps hold uncertainty and the view's 2.8 ps of optimism,
-the receiving copy's ``ring_clk`` pin may therefore lag the sending copy's by about
-72 ps, plus the wire delay between them.
+17.7 ps of hold. With the 8 ps hold uncertainty, the receiving copy's ``ring_clk``
+pin may therefore lag the sending copy's by about 75 ps, plus the wire delay
+between them. The early FF view reads the ring outputs' hold 2.3 to 2.5 ps below
+the netlist's, so nothing is taken off for optimism.
 
 Each copy has its own nine chains on 19 scan pins (``scan_en``, ``scan_in[8:0]``
 and ``scan_out[8:0]``), 108 chains and 228 pins for the twelve. ``scan_en`` is
