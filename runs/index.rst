@@ -46,6 +46,10 @@ Run                          Commit       Stage         WNS (ps)  TNS (ns)  Hold
 2026-12-21-stage-retiming-3  53c7812      placement     -3.0      -0.076    -19.1      0.10      n/a  20,396      127,983  0.1
 2026-12-21-stage-retiming-3  4344e1c      clock tree    +10.6     0         +9.8       n/a       n/a  n/a         140,726  0.5
 2026-12-21-stage-retiming-3  4344e1c      global route  +3.0      0         +7.4       0         n/a  n/a         140,997  0.6
+2026-12-21-sixth-signoff     f40361c      placement     -3.0      -0.076    -19.1      0.10      n/a  20,396      127,983  0.1
+2026-12-21-sixth-signoff     f40361c      clock tree    +10.6     0         +9.8       n/a       n/a  n/a         140,726  0.5
+2026-12-21-sixth-signoff     f40361c      global route  +3.0      0         +7.4       0         n/a  n/a         140,997  0.6
+2026-12-21-sixth-signoff     3dbf156      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -96,6 +100,13 @@ placement are the same. Its clock-tree and global-route rows are the flow's coun
 with taps, and its global-route row is after repair (-41.6 ps before). Its routed
 row has sign-off's figures, from ``signoff run --record`` at 9070502 on the database
 after the ECO's 19 SLVT swaps (+2.5 ps before them).
+
+The sixth sign-off run is the first whole back end of the third retiming. Its
+placement, clock-tree and global-route rows equal the retiming trial's, from the
+same RTL, flow and thread count, and are counted the same way. Its routed row has
+sign-off's figures, from ``signoff run --record`` at 3dbf156 on the database after
+the ECO's 83 SLVT swaps for setup and 18 slower twins for hold (-14.9 ps setup and
+-2.1 ps hold before them).
 
 Run ``2026-12-21-early-views`` added early Liberty views written from the fifth run's
 final database and has no row, since it changed no database.

@@ -8,9 +8,9 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/2026-12-21-fifth-signoff-routed.png" alt="Routed layout" width="360">
+<img src="runs/2026-12-21-sixth-signoff-routed.png" alt="Routed layout" width="360">
 
-The routed block of run `2026-12-21-fifth-signoff`: register files at the north and
+The routed block of run `2026-12-21-sixth-signoff`: register files at the north and
 south edges, the monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -20,63 +20,67 @@ review of the plan is `doc/design_review.rst`. The history of the work is in
 
 ## Status
 
-The block is signed off at the RTL of commit `0a02ab3`: run
-`2026-12-21-fifth-signoff` gave **SIGNOFF PASS** (29 checks, the `lock` check among
-them) from `signoff run --record` at `9070502`, on a database built by `make -j3
-signoff THREADS=12` from a clean clone of `3aeeff6` (`f103007` from the finish
-stage on) with an empty build folder. Two of the project's own checks miss and
-stood in `signoff/pending`: stage balance (5 of 27 stages short) and the Liberty
-views' output hold. The second is closed since by early Liberty views written from
-the same database (`runs/2026-12-21-early-views.rst`). After that run the third stage-balance retiming was merged
-(`347e434`). It changes the RTL of four units with the latencies unchanged, and at
-global route it leaves only `gj_recip_s3` short (1 of 26 stages), but it has not
-been routed or signed off, so the committed views and every routed figure below
-belong to the RTL before it. Release 1.0 has not been made. CI (`.ci/run`) passed
-on `d27522b` from a clean clone with an empty HOME in 23 minutes; later commits
-change only records and this file.
+The block is signed off at the RTL of commit `347e434`, the third stage-balance
+retiming: run `2026-12-21-sixth-signoff` gave **SIGNOFF PASS** (29 checks, the
+`lock` check among them) from `signoff run --record` at `3dbf156`, on a database
+built by `make -j3 build-views THREADS=12` from a clean worktree of `f40361c`
+with an empty build folder (Liberty views from `a975e87`). Its views were
+committed at `315aa4d`, the project's own checks ran in `make -j3 signoff` there,
+and sign-off ran again at `3dbf156`, which lists one register that synthesis
+merges under `[[retimed]]`. One project check misses and stands in
+`signoff/pending`: stage balance, with 1 of 26 stages short. Release 1.0 has not
+been made. CI (`.ci/run`) passed on `6820c17` from a clean clone with an empty HOME
+in 21 minutes; later commits change only records and this file.
 
 ## Targets and results
 
-Figures are from the fifth sign-off run (`runs/2026-12-21-fifth-signoff.rst`) at
-the RTL of `0a02ab3`, except the four-lane figures, which come from
-`LANES=4 sh tb/run.sh workload` (`runs/2026-12-21-lanes-at-plan.rst`).
+Figures are from the sixth sign-off run (`runs/2026-12-21-sixth-signoff.rst`),
+except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
+(`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup +10.2 ps at SS, +262.6 at TT, +315.6 at FF in `func`; +439.8 ps in `shift` |
-| Hold | met at SS, TT and FF in both modes | +3.1 ps at FF, +12.4 at TT, +21.3 at SS |
-| Port registers | within 47.05 ps of the mean clock arrival | 25.1 ps at SS, 21.5 at TT, 19.6 at FF, before any ECO |
+| Clock | 941 ps at SS, 0.63 V, 100 C | setup +5.5 ps at SS, +241.9 at TT, +309.6 at FF in `func`; +429.3 ps in `shift` |
+| Hold | met at SS, TT and FF in both modes | +1.1 ps at FF, +10.9 at TT, +18.1 at SS |
+| Port registers | within 47.05 ps of the mean clock arrival | 25.7 ps at SS, 21.7 at TT, 19.6 at FF, before any ECO |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
-| Size | about 52,000 placed cells | 125,207 synthesized, 135,180 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes) |
-| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.2% routed utilization |
+| Size | about 52,000 placed cells | 125,810 synthesized, 136,004 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes) |
+| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.4% routed utilization |
 | Vt mix | SLVT at most 35% of cells | 0.7% |
 | Power | at TT on the workload | 48.3 mW, 19.1 mW of it in the register files (the specification's figures) |
-| IR drop | within 3% a rail | 1.67% on VDD, 2.41% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 694,940 um; DRC and LVS pass |
+| IR drop | within 3% a rail | 1.58% on VDD, 2.41% on VSS |
+| Routing, DRC, LVS | clean | 0 router violations, 720,614 um; DRC and LVS pass |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | 27 of 30, 20 of 20 in control; 99.9% lines, 99.4% branches |
-| Stage balance | 75% to 100% of 913 ps a stage | **miss**: 5 of 27 stages under, shortest `interp_s5` at 298 ps |
+| Stage balance | 75% to 100% of 913 ps a stage | **miss**: 1 of 26 stages under, `gj_recip_s3` at 450 ps |
 | Register fanout | at most 32 loads | 31 |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | late and early views within 6.1 ps of the netlist in setup, hold and insertion (`runs/2026-12-21-early-views.rst`) |
+| Liberty views | port timing as the netlist | late and early views within 6.0 ps of the netlist in setup, hold and insertion |
 
 ## Open
 
-* Stage balance. After routing 5 of 27 stages are under 685 ps. The third
-  retiming (`runs/2026-12-21-stage-retiming-3.rst`), merged after the sign-off run,
-  puts `fp_s3`, `gram_s3` and `gj_s7` inside at placement and shows that
-  `interp_s5` is a copy, not a stage. `gj_recip_s3` stays short (443 ps placed),
-  because it and `gj_s9` together hold 1,298 ps, less than two stages in the window
-  need. The retimed RTL needs a whole back-end run, then its views committed, before
-  a release run.
+* Stage balance. After routing `gj_recip_s3` is 450 ps, under the 685 ps floor.
+  It holds the reciprocal's final add and rounding, and it and `gj_s9` together
+  hold 1,175 ps, less than two stages in the window need. Three retimings
+  (`runs/2026-12-21-stage-retiming-3.rst` is the last) brought the other 25 stages
+  inside. Balancing this one needs logic from the reciprocal's first two stages,
+  whose carry-save rows cost flops that the frozen outline has no room for.
+* Sign-off's `rtl` check proves 42,706 of 42,745 compare points, and the other 39
+  rest on its 20,000 random cycles. Synthesis merges `u_gram.top_held[3]` with an
+  equal copy, because the keep attribute on the copies' always blocks does not
+  reach their flops, so it is listed under `[[retimed]]`, and the 36 registers
+  behind it (`u_gram.gram_offd[107:90]` and `u_gram.gram_s2_sum[12]`) are not
+  proved. The 18 bits of `gram_offd` never changed in those cycles. The other three
+  are overflow flags of the output lanes that the prover left undecided.
+* Hold at FF has 1.1 ps of margin, and setup at SS 5.5 ps. Setup before the ECO
+  came out 17.9 ps below the global-route figure and took 83 SLVT swaps. On the
+  worst path the launching `SDFHx1` drives 28% more load once routed, at 344 ps of
+  slew, which repair at global route does not see, since it sizes no flops.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
   paths within 40 ps of their limits flat.
-* Hold at FF has 3.1 ps of margin. Setup came out 2.5 ps before the ECO, which
-  then took 19 cells to SLVT; the cause of the lower setup margin since the tree
-  change was not traced.
 * The monitor keep-out is open in the abstract on M1 to M4, but no routing tracks
   lead to it.
 * Three mutants survive sign-off's check (`runs/2026-12-21-mutant-survivors.rst`):
@@ -87,7 +91,9 @@ the RTL of `0a02ab3`, except the four-lane figures, which come from
   strong, as the specification states.
 * The register files' power and timing are the specification's figures and the
   kit's typical view, so power, IR drop and paths through them are estimates.
-* Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) is not made.
+* Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) is not made. It needs one
+  `make signoff` from a clean checkout of the commit that holds this run's views,
+  and `signoff run --release` on its database.
 
 ## Building and testing
 
