@@ -11,9 +11,10 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The block's present sign-off is run ``2026-12-21-sixth-signoff``, and the
-committed hand-off views, the early Liberty views among them, were written from
-its final database. Figures from earlier runs name their own. Figures that pass through the
+table. The block's present sign-off is release 1.0 (run ``release-1.0``), which
+rebuilt the database of run ``2026-12-21-sixth-signoff`` byte for byte, so the
+figures that name the sixth run hold for the release. The committed hand-off
+views, the early Liberty views among them, were written from that database. Figures from earlier runs name their own. Figures that pass through the
 register files rest on their typical-only timing view and are estimates.
 
 Outline and pins

@@ -50,6 +50,7 @@ Run                          Commit       Stage         WNS (ps)  TNS (ns)  Hold
 2026-12-21-sixth-signoff     f40361c      clock tree    +10.6     0         +9.8       n/a       n/a  n/a         140,726  0.5
 2026-12-21-sixth-signoff     f40361c      global route  +3.0      0         +7.4       0         n/a  n/a         140,997  0.6
 2026-12-21-sixth-signoff     3dbf156      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
+release-1.0                  636d2e6      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -110,3 +111,8 @@ the ECO's 83 SLVT swaps for setup and 18 slower twins for hold (-14.9 ps setup a
 
 Run ``2026-12-21-early-views`` added early Liberty views written from the fifth run's
 final database and has no row, since it changed no database.
+
+Release 1.0 is one ``make signoff`` from a clean checkout of 636d2e6 with an empty
+build folder, followed by ``signoff run --release`` on its database. Every
+database it wrote, from placement to the final one, equals the sixth run's byte
+for byte, so it has only the routed row, with sign-off's figures.

@@ -8,33 +8,36 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/2026-12-21-sixth-signoff-routed.png" alt="Routed layout" width="360">
+<img src="runs/release-1.0-routed.png" alt="Routed layout" width="360">
 
-The routed block of run `2026-12-21-sixth-signoff`: register files at the north and
-south edges, the monitor keep-out in the middle region.
+The routed block of release 1.0: register files at the north and south edges, the
+monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
-`doc/interface.rst`, the notes for the top level are `doc/integration.rst`, and the
-review of the plan is `doc/design_review.rst`. The history of the work is in
-`runs/history.rst` and the run records in `runs/`.
+`doc/interface.rst`, the notes for the top level are `doc/integration.rst`, the
+review of the plan is `doc/design_review.rst`, and the release notes are
+`doc/release_notes.rst`. The history of the work is in `runs/history.rst` and the
+run records in `runs/`.
 
 ## Status
 
-The block is signed off at the RTL of commit `347e434`, the third stage-balance
-retiming: run `2026-12-21-sixth-signoff` gave **SIGNOFF PASS** (29 checks, the
-`lock` check among them) from `signoff run --record` at `3dbf156`, on a database
-built by `make -j3 build-views THREADS=12` from a clean worktree of `f40361c`
-with an empty build folder (Liberty views from `a975e87`). Its views were
-committed at `315aa4d`, the project's own checks ran in `make -j3 signoff` there,
-and sign-off ran again at `3dbf156`, which lists one register that synthesis
-merges under `[[retimed]]`. One project check misses and stands in
-`signoff/pending`: stage balance, with 1 of 26 stages short. Release 1.0 has not
-been made. CI (`.ci/run`) passed on `6820c17` from a clean clone with an empty HOME
-in 21 minutes; later commits change only records and this file.
+Release 1.0 is commit `636d2e6`, tagged `v1.0` (`runs/release-1.0.rst`). One
+`make -j3 signoff THREADS=12` from a clean checkout of it with an empty build
+folder gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and
+`signoff run --release` on the same database gave **SIGNOFF PASS** as well. The
+build repeated the sixth sign-off run byte for byte, from the synthesized netlist
+to the GDS, the SPEF and every committed view.
+
+Every project check passes but stage balance, where 1 of 26 stages is short after
+three retimings. It stands in `signoff/pending`, so by the specification's rule
+the design is not signed off as a whole, and 1.0 is released from this routed
+database with the miss listed. CI (`.ci/run`) passed on `636d2e6` from a clean
+clone with an empty HOME in 24 minutes. Later commits change only records,
+documents and this file.
 
 ## Targets and results
 
-Figures are from the sixth sign-off run (`runs/2026-12-21-sixth-signoff.rst`),
+Figures are from the release run of commit `636d2e6` (`runs/release-1.0.rst`),
 except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
 (`runs/2026-12-21-lanes-at-plan.rst`).
 
@@ -76,7 +79,10 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
 * Hold at FF has 1.1 ps of margin, and setup at SS 5.5 ps. Setup before the ECO
   came out 17.9 ps below the global-route figure and took 83 SLVT swaps. On the
   worst path the launching `SDFHx1` drives 28% more load once routed, at 344 ps of
-  slew, which repair at global route does not see, since it sizes no flops.
+  slew, which repair at global route does not see, since it sizes no flops. A top
+  that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
+  will report misses inside the block, so the next block run should keep a few
+  picoseconds more there.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
@@ -91,9 +97,6 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   strong, as the specification states.
 * The register files' power and timing are the specification's figures and the
   kit's typical view, so power, IR drop and paths through them are estimates.
-* Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) is not made. It needs one
-  `make signoff` from a clean checkout of the commit that holds this run's views,
-  and `signoff run --release` on its database.
 
 ## Building and testing
 
@@ -112,7 +115,7 @@ input. It takes about 20 minutes.
 rebuilds the block from a clean checkout to GDS and the hand-off views, runs the
 project's own checks (scan flush, stage balance, register fanout, Vt mix, routed
 floorplan, reset simulation, the Liberty views against the netlist), and then
-`signoff run signoff/arklow_mdet.toml --record`. It takes about four and a half hours and
+`signoff run signoff/arklow_mdet.toml --record`. It takes about four hours and
 40 GB of memory, most of both in detailed routing. `make views` copies the
 hand-off views into `views/` with their manifest, to be committed whenever the
 database changes, since sign-off's `rebuilt` check holds them to the build's.
