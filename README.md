@@ -31,9 +31,10 @@ to the GDS, the SPEF and every committed view.
 Every project check passes but stage balance, where 1 of 26 stages is short after
 three retimings. It stands in `signoff/pending`, so by the specification's rule
 the design is not signed off as a whole, and 1.0 is released from this routed
-database with the miss listed. CI (`.ci/run`) passed on `636d2e6` from a clean
-clone with an empty HOME in 24 minutes. Later commits change only records,
-documents and this file.
+database with the miss listed. CI (`.ci/run`) passed from a clean clone with
+an empty HOME on `636d2e6` in 24 minutes and on `e0bf484`, which lands the release
+record, in 30 minutes. Commits after the release change only records, documents
+and this file.
 
 ## Targets and results
 
