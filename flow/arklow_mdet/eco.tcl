@@ -67,20 +67,27 @@ if {$mode eq "func"} {
     puts "eco: $strengthened drivers swapped to SLVT for slew"
 }
 
+# Hold margin for a flat top
+# A top that times this block flat reads hold inside it 4 to 6 ps worse than the block
+# alone does, so the routed block keeps 8 ps of hold at FF. The sixth run ended at
+# 1.1 ps, with 251 endpoints under 8 ps, most of them plain copies into the array's
+# and the output stage's registers.
+set hold_margin 8
+
 # Hold by threshold voltage
-# The routed block's last hold misses take the slower twin (SLVT to LVT, LVT to RVT) of
-# the cell with the most setup slack on each path, which again keeps every wire. Only
-# the func session swaps, because the shift SDC does not see func setup.
+# Paths under the margin first take the slower twin (SLVT to LVT, LVT to RVT) of the
+# cell with the most setup slack on each path, which again keeps every wire. Only the
+# func session swaps, because the shift SDC does not see func setup.
 if {$mode eq "func"} {
-    set slowed [swap_hold_paths 4 500 3 40]
+    set slowed [swap_hold_paths 4 500 $hold_margin 40]
     puts "eco: $slowed cells swapped to a slower twin for hold"
 }
 
-# Hold
-# Hold buffers need new wires, and the detailed router sweeps the whole block on each
-# pass, about 25 minutes at 138,000 instances. Hold is repaired ahead of routing with
-# margins, so here it is repaired only when ECO_HOLD is yes.
-set hold_repair [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "yes"}]
+# Hold buffers
+# What the swaps leave under the margin gets hold buffers, whose nets alone are routed
+# again. The detailed router still sweeps the whole block, about 25 minutes at 138,000
+# instances, so it runs only when a cell was added or changed.
+set hold_repair [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1]]
 if {$hold_repair} {
     set before {}
     foreach inst [$block getInsts] {
@@ -88,7 +95,7 @@ if {$hold_repair} {
     }
     global_route -start_incremental
     set_repair_cells 0
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 72
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -125,9 +132,11 @@ if {$hold_repair} {
     global_route -end_incremental
     if {[llength $changed]} {
         detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+    } else {
+        set hold_repair 0
     }
 } else {
-    puts "eco: hold not repaired on the routed block"
+    puts "eco: no hold path under $hold_margin ps"
 }
 global_connect
 

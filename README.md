@@ -82,8 +82,9 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   worst path the launching `SDFHx1` drives 28% more load once routed, at 344 ps of
   slew, which repair at global route does not see, since it sizes no flops. A top
   that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
-  will report misses inside the block, so the next block run should keep a few
-  picoseconds more there.
+  will report misses inside the block. The ECO now keeps 8 ps of hold on the
+  routed block, first by slower twins and then by hold buffers, but no run has
+  been made with it yet, so every figure here is still the release's.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
