@@ -1,4 +1,6 @@
-# Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func or shift)
+# Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func,
+# shift or report). The func session edits for func, the shift session edits for shift
+# and routes what both changed, and the report session times func on the result.
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
 foreach lib {views vt clocks eco} {
@@ -8,11 +10,11 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 set mode $::env(ECO_MODE)
-set input [dict get {func route shift eco_func} $mode]
-set output [dict get {func eco_func shift eco} $mode]
+set input [dict get {func route shift eco_func report eco} $mode]
+set output [dict get {func eco_func shift eco report eco} $mode]
 open_stage $build_dir/$input.odb
 set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$mode.sdc
+read_sdc [file dirname $flow_dir]/constraints/[dict get {func func shift shift report func} $mode].sdc
 if {$mode eq "shift"} {
     free_scan_enable
 }
@@ -22,9 +24,25 @@ set_routing_layers -clock M4-$max_routing_layer
 
 # Extracted parasitics
 # The kit has one set of extraction rules, so one SPEF serves both corners. It was
-# written after the input database, because extraction drops the router's patches.
+# written after the routed database, because extraction drops the router's patches.
+# The func session leaves the wires of its hold buffers' nets to the shift session,
+# so both sessions read the routed stage's SPEF: a twin keeps every wire, and only the
+# nets that a func hold buffer split lack their new parts in the shift session.
+if {$mode eq "report"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+    puts "func after the ECO"
+    report_vt_mix
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_func_setup_after.txt
+    report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_func_hold_after.txt
+    exit
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$input.spef
+    read_spef -corner $corner $build_dir/route.spef
 }
 
 puts "$mode before the ECO"
@@ -84,10 +102,14 @@ if {$mode eq "func"} {
 }
 
 # Hold buffers
-# What the swaps leave under the margin gets hold buffers, whose nets alone are routed
-# again. The detailed router still sweeps the whole block, about 25 minutes at 138,000
-# instances, so it runs only when a cell was added or changed.
+# What the swaps leave under the margin gets hold buffers. The detailed router sweeps
+# the whole block whenever it runs, about 80 minutes at 138,000 instances, so it runs
+# once, in the shift session, for the buffers of both modes: the func session places
+# its buffers, takes the wires off the nets they touch and global-routes them, and
+# writes how many cells it changed for the shift session to read.
+set pending_file $build_dir/eco_func_hold_cells.txt
 set hold_repair [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1]]
+set changed {}
 if {$hold_repair} {
     set before {}
     foreach inst [$block getInsts] {
@@ -96,7 +118,6 @@ if {$hold_repair} {
     global_route -start_incremental
     set_repair_cells 0
     repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
-    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -128,37 +149,54 @@ if {$hold_repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] hold cells, [dict size $touched] nets rerouted"
+    puts "eco: $mode [llength $changed] hold cells, [dict size $touched] nets to route again"
     global_route -end_incremental
-    if {[llength $changed]} {
-        detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
-    } else {
-        set hold_repair 0
-    }
 } else {
-    puts "eco: no hold path under $hold_margin ps"
+    puts "eco: $mode no hold path under $hold_margin ps"
+}
+if {$mode eq "func"} {
+    set channel [open $pending_file w]
+    puts $channel [llength $changed]
+    close $channel
+    global_connect
+    write_stage $output
+    puts "eco: func routing left to the shift session; func is timed after it in the report session"
+    exit
+}
+
+# Routing of both sessions' hold buffers
+set channel [open $pending_file]
+set func_changed [string trim [read $channel]]
+close $channel
+if {![string is integer -strict $func_changed]} {
+    error "eco: unreadable count of func hold cells in $pending_file"
+}
+set reroute [expr {$func_changed + [llength $changed]}]
+puts "eco: $func_changed func and [llength $changed] shift hold cells to route"
+if {$reroute} {
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect
 
 write_stage $output
 
 # Reports
-# Swapped twins keep every wire, so the input's parasitics still hold, and only a
-# rerouted block is extracted again.
-if {$hold_repair} {
+# Swapped twins keep every wire, so the routed stage's parasitics still hold, and only
+# a rerouted block is extracted again.
+if {$reroute} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$output.spef
+    write_spef $build_dir/eco.spef
 } else {
-    file copy -force $build_dir/$input.spef $build_dir/$output.spef
+    file copy -force $build_dir/route.spef $build_dir/eco.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$output.spef
+    read_spef -corner $corner $build_dir/eco.spef
 }
-puts "$mode after the ECO"
+puts "shift after the ECO"
 report_vt_mix
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/${output}_setup_after.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/${output}_hold_after.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_shift_setup_after.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_shift_hold_after.txt
