@@ -32,9 +32,10 @@ Every project check passes but stage balance, where 1 of 26 stages is short afte
 three retimings. It stands in `signoff/pending`, so by the specification's rule
 the design is not signed off as a whole, and 1.0 is released from this routed
 database with the miss listed. CI (`.ci/run`) passed from a clean clone with
-an empty HOME on `636d2e6` in 24 minutes and on `e0bf484`, which lands the release
-record, in 30 minutes. Commits after the release change only records, documents
-and this file.
+an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
+record, in 30 minutes, and on `2730452`, which changes the ECO, in 11 minutes.
+Commits after the release change the ECO stage, records, documents and this file;
+the ECO change has no sign-off run yet.
 
 ## Targets and results
 
@@ -83,8 +84,12 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   slew, which repair at global route does not see, since it sizes no flops. A top
   that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
   will report misses inside the block. The ECO now keeps 8 ps of hold on the
-  routed block, first by slower twins and then by hold buffers, but no run has
-  been made with it yet, so every figure here is still the release's.
+  routed block, first by slower twins and then by hold buffers, with one
+  detailed route for the buffers of both modes. A run of it (commit `3520adb`) on
+  a routed database rebuilt from a clean build folder had not ended when this was
+  written: its ECO found the release's figures before any edit (-14.86 ps setup,
+  -2.10 ps hold), then took 254 cells to a slower twin and placed 20 hold buffers
+  in `func` and 2 in `shift`. Every figure here is still the release's.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
