@@ -156,7 +156,9 @@ if {$hold_repair} {
 }
 if {$mode eq "func"} {
     set channel [open $pending_file w]
-    puts $channel [llength $changed]
+    foreach inst $changed {
+        puts $channel [$inst getName]
+    }
     close $channel
     global_connect
     write_stage $output
@@ -165,15 +167,56 @@ if {$mode eq "func"} {
 }
 
 # Routing of both sessions' hold buffers
+# The first run of this detailed route stopped in its third pass with DRT-1231 (a scan
+# flop's SE pin without an access point) on a net that no edit touched. So the wires
+# of every signal net on a cell within 2 um across and one row up or down of a new
+# cell come off as well, clock nets apart, and are routed again on their guides.
 set channel [open $pending_file]
-set func_changed [string trim [read $channel]]
+set func_names [split [string trim [read $channel]] "\n"]
 close $channel
-if {![string is integer -strict $func_changed]} {
-    error "eco: unreadable count of func hold cells in $pending_file"
+set new_cells $changed
+foreach name $func_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: func hold cell $name is not in the database"
+    }
+    lappend new_cells $inst
 }
-set reroute [expr {$func_changed + [llength $changed]}]
-puts "eco: $func_changed func and [llength $changed] shift hold cells to route"
+puts "eco: [llength $func_names] func and [llength $changed] shift hold cells to route"
+set reroute [llength $new_cells]
 if {$reroute} {
+    set dbu [$block getDbUnitsPerMicron]
+    set dx [expr {round(2.0 * $dbu)}]
+    set dy [expr {round(0.27 * $dbu)}]
+    set boxes {}
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    set cleared {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                dict set cleared [$net getName] 1
+            }
+        }
+    }
+    puts "eco: wires taken off [dict size $cleared] more nets beside the new cells"
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 global_connect
