@@ -85,11 +85,14 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
   will report misses inside the block. The ECO now keeps 8 ps of hold on the
   routed block, first by slower twins and then by hold buffers, with one
-  detailed route for the buffers of both modes. A run of it (commit `3520adb`) on
-  a routed database rebuilt from a clean build folder had not ended when this was
-  written: its ECO found the release's figures before any edit (-14.86 ps setup,
-  -2.10 ps hold), then took 254 cells to a slower twin and placed 20 hold buffers
-  in `func` and 2 in `shift`. Every figure here is still the release's.
+  detailed route for the buffers of both modes. Its first run (commit `3520adb`),
+  on a routed database rebuilt from a clean build folder, found the release's
+  figures before any edit (-14.86 ps setup, -2.10 ps hold), took 254 cells to a
+  slower twin, and placed 20 hold buffers in `func` and 2 in `shift`; its detailed
+  route then stopped in the third pass with DRT-1231 on a scan flop's SE pin that
+  no edit touched. The ECO now also takes the wires off the signal nets beside
+  each new cell. Its second run had not ended when this was written, so every
+  figure here is still the release's.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
