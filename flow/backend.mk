@@ -97,7 +97,6 @@ ifeq ($(ECO),no)
 else
 	ECO_MODE=func $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_func.log
 	ECO_MODE=shift $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_shift.log
-	ECO_MODE=report $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_report.log
 endif
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp

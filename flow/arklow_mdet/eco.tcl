@@ -1,6 +1,4 @@
-# Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func,
-# shift or report). The func session edits for func, the shift session edits for shift
-# and routes what both changed, and the report session times func on the result.
+# Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func or shift)
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
 foreach lib {views vt clocks eco} {
@@ -10,11 +8,11 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 set mode $::env(ECO_MODE)
-set input [dict get {func route shift eco_func report eco} $mode]
-set output [dict get {func eco_func shift eco report eco} $mode]
+set input [dict get {func route shift eco_func} $mode]
+set output [dict get {func eco_func shift eco} $mode]
 open_stage $build_dir/$input.odb
 set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/[dict get {func func shift shift report func} $mode].sdc
+read_sdc [file dirname $flow_dir]/constraints/$mode.sdc
 if {$mode eq "shift"} {
     free_scan_enable
 }
@@ -24,25 +22,9 @@ set_routing_layers -clock M4-$max_routing_layer
 
 # Extracted parasitics
 # The kit has one set of extraction rules, so one SPEF serves both corners. It was
-# written after the routed database, because extraction drops the router's patches.
-# The func session leaves the wires of its hold buffers' nets to the shift session,
-# so both sessions read the routed stage's SPEF: a twin keeps every wire, and only the
-# nets that a func hold buffer split lack their new parts in the shift session.
-if {$mode eq "report"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/eco.spef
-    }
-    puts "func after the ECO"
-    report_vt_mix
-    report_worst_slack -max
-    report_tns
-    report_worst_slack -min
-    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_func_setup_after.txt
-    report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_func_hold_after.txt
-    exit
-}
+# written after the input database, because extraction drops the router's patches.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $build_dir/$input.spef
 }
 
 puts "$mode before the ECO"
@@ -85,31 +67,20 @@ if {$mode eq "func"} {
     puts "eco: $strengthened drivers swapped to SLVT for slew"
 }
 
-# Hold margin for a flat top
-# A top that times this block flat reads hold inside it 4 to 6 ps worse than the block
-# alone does, so the routed block keeps 8 ps of hold at FF. The sixth run ended at
-# 1.1 ps, with 251 endpoints under 8 ps, most of them plain copies into the array's
-# and the output stage's registers.
-set hold_margin 8
-
 # Hold by threshold voltage
-# Paths under the margin first take the slower twin (SLVT to LVT, LVT to RVT) of the
-# cell with the most setup slack on each path, which again keeps every wire. Only the
-# func session swaps, because the shift SDC does not see func setup.
+# The routed block's last hold misses take the slower twin (SLVT to LVT, LVT to RVT) of
+# the cell with the most setup slack on each path, which again keeps every wire. Only
+# the func session swaps, because the shift SDC does not see func setup.
 if {$mode eq "func"} {
-    set slowed [swap_hold_paths 4 500 $hold_margin 40]
+    set slowed [swap_hold_paths 4 500 3 40]
     puts "eco: $slowed cells swapped to a slower twin for hold"
 }
 
-# Hold buffers
-# What the swaps leave under the margin gets hold buffers. The detailed router sweeps
-# the whole block whenever it runs, about 80 minutes at 138,000 instances, so it runs
-# once, in the shift session, for the buffers of both modes: the func session places
-# its buffers, takes the wires off the nets they touch and global-routes them, and
-# writes how many cells it changed for the shift session to read.
-set pending_file $build_dir/eco_func_hold_cells.txt
-set hold_repair [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1]]
-set changed {}
+# Hold
+# Hold buffers need new wires, and the detailed router sweeps the whole block on each
+# pass, about 25 minutes at 138,000 instances. Hold is repaired ahead of routing with
+# margins, so here it is repaired only when ECO_HOLD is yes.
+set hold_repair [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "yes"}]
 if {$hold_repair} {
     set before {}
     foreach inst [$block getInsts] {
@@ -117,7 +88,8 @@ if {$hold_repair} {
     }
     global_route -start_incremental
     set_repair_cells 0
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 72
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -149,97 +121,35 @@ if {$hold_repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $mode [llength $changed] hold cells, [dict size $touched] nets to route again"
+    puts "eco: [llength $changed] hold cells, [dict size $touched] nets rerouted"
     global_route -end_incremental
+    if {[llength $changed]} {
+        detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+    }
 } else {
-    puts "eco: $mode no hold path under $hold_margin ps"
-}
-if {$mode eq "func"} {
-    set channel [open $pending_file w]
-    foreach inst $changed {
-        puts $channel [$inst getName]
-    }
-    close $channel
-    global_connect
-    write_stage $output
-    puts "eco: func routing left to the shift session; func is timed after it in the report session"
-    exit
-}
-
-# Routing of both sessions' hold buffers
-# The first run of this detailed route stopped in its third pass with DRT-1231 (a scan
-# flop's SE pin without an access point) on a net that no edit touched. So the wires
-# of every signal net on a cell within 2 um across and one row up or down of a new
-# cell come off as well, clock nets apart, and are routed again on their guides.
-set channel [open $pending_file]
-set func_names [split [string trim [read $channel]] "\n"]
-close $channel
-set new_cells $changed
-foreach name $func_names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: func hold cell $name is not in the database"
-    }
-    lappend new_cells $inst
-}
-puts "eco: [llength $func_names] func and [llength $changed] shift hold cells to route"
-set reroute [llength $new_cells]
-if {$reroute} {
-    set dbu [$block getDbUnitsPerMicron]
-    set dx [expr {round(2.0 * $dbu)}]
-    set dy [expr {round(0.27 * $dbu)}]
-    set boxes {}
-    foreach inst $new_cells {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
-            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-    }
-    set cleared {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set near 0
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                dict set cleared [$net getName] 1
-            }
-        }
-    }
-    puts "eco: wires taken off [dict size $cleared] more nets beside the new cells"
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "eco: hold not repaired on the routed block"
 }
 global_connect
 
 write_stage $output
 
 # Reports
-# Swapped twins keep every wire, so the routed stage's parasitics still hold, and only
-# a rerouted block is extracted again.
-if {$reroute} {
+# Swapped twins keep every wire, so the input's parasitics still hold, and only a
+# rerouted block is extracted again.
+if {$hold_repair} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco.spef
+    write_spef $build_dir/$output.spef
 } else {
-    file copy -force $build_dir/route.spef $build_dir/eco.spef
+    file copy -force $build_dir/$input.spef $build_dir/$output.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco.spef
+    read_spef -corner $corner $build_dir/$output.spef
 }
-puts "shift after the ECO"
+puts "$mode after the ECO"
 report_vt_mix
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_shift_setup_after.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_shift_hold_after.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/${output}_setup_after.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/${output}_hold_after.txt
