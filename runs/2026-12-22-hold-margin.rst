@@ -70,12 +70,31 @@ does not appear after the setup, port and slew swaps alone, and the release's
 sign-off of the same edits read +5.5 ps. The ``report`` session now times
 ``func`` in a fresh process, with the database and SPEF read anew.
 
-Second run, commit ``dc83b95``. The ``shift`` session took the wires off 810
-more nets beside the 22 new cells and started the detailed route at 15:45 UTC.
-It had not ended when this record was written.
+Second run, commit ``dc83b95``. The ``func`` and ``shift`` sessions repeated the
+first run's edits, and the ``shift`` session took the wires off 810 more nets
+beside the 22 new cells. The detailed route's first two passes left 1,076 and 182
+violations (9.0 and 8.5 minutes, peak 43.0 GB), and the third stopped with the
+same message on the same pin::
+
+    [ERROR DRT-1231] Pin u_fp.fp_s1_im_rows\[1\]\[10\]$_DFF_P_/SE does not have access point
+
+Taking the wires off the nets beside the new cells did not reach this pin. Where
+this flop stands against the new cells was not measured, and the pin's access
+points were not examined. A next attempt should find the cell beside it first.
+
+Outcome
+-------
+
+Neither run made a routed database with the margin. The flow change stays in the
+history (``2730452``, ``3520adb``, ``dc83b95``), and ``561b565`` puts the ECO
+stage back to the release's, so that the project's flow still rebuilds release
+1.0.
 
 What was not run
 ----------------
 
 No sign-off run has been made on a database with the 8 ps margin, so the
-release's figures and verdict stand. The committed views are the release's.
+release's figures and verdict stand, and the hold at FF stays at 1.1 ps. The
+committed views are the release's. The routed database rebuilt here was not
+compared with the release's byte for byte; only the ECO's figures before any
+edit were compared, and they are equal.

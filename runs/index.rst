@@ -116,3 +116,10 @@ Release 1.0 is one ``make signoff`` from a clean checkout of 636d2e6 with an emp
 build folder, followed by ``signoff run --release`` on its database. Every
 database it wrote, from placement to the final one, equals the sixth run's byte
 for byte, so it has only the routed row, with sign-off's figures.
+
+Run ``2026-12-22-hold-margin`` rebuilt the routed database from an empty build
+folder with the release's flow and ran an ECO for 8 ps of hold at FF on it twice
+(``3520adb``, ``dc83b95``). Both stopped in the ECO's detailed route with
+DRT-1231, so the run has no row: it made no database past the routed one, whose
+ECO figures before any edit equal the sixth run's (-14.86 ps setup, -2.10 ps
+hold).

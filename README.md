@@ -33,9 +33,9 @@ three retimings. It stands in `signoff/pending`, so by the specification's rule
 the design is not signed off as a whole, and 1.0 is released from this routed
 database with the miss listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
-record, in 30 minutes, and on `2730452`, which changes the ECO, in 11 minutes.
-Commits after the release change the ECO stage, records, documents and this file;
-the ECO change has no sign-off run yet.
+record, in 30 minutes, and on `2730452` in 11 minutes. Commits after the release
+change records, documents and this file; the ECO stage changed in three of them and
+is back to the release's in `561b565`.
 
 ## Targets and results
 
@@ -83,16 +83,13 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   worst path the launching `SDFHx1` drives 28% more load once routed, at 344 ps of
   slew, which repair at global route does not see, since it sizes no flops. A top
   that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
-  will report misses inside the block. The ECO now keeps 8 ps of hold on the
-  routed block, first by slower twins and then by hold buffers, with one
-  detailed route for the buffers of both modes. Its first run (commit `3520adb`),
-  on a routed database rebuilt from a clean build folder, found the release's
-  figures before any edit (-14.86 ps setup, -2.10 ps hold), took 254 cells to a
-  slower twin, and placed 20 hold buffers in `func` and 2 in `shift`; its detailed
-  route then stopped in the third pass with DRT-1231 on a scan flop's SE pin that
-  no edit touched. The ECO now also takes the wires off the signal nets beside
-  each new cell. Its second run had not ended when this was written, so every
-  figure here is still the release's.
+  will report misses inside the block. An ECO that keeps 8 ps of hold at FF, by
+  slower twins and then hold buffers with one detailed route for both modes, was
+  run twice on a routed database rebuilt from a clean build folder
+  (`runs/2026-12-22-hold-margin.rst`): it took 254 cells to a slower twin and
+  placed 22 hold buffers, and both times its detailed route stopped in the third
+  pass with DRT-1231 on a scan flop's SE pin that no edit touched. The ECO stage
+  is back to the release's (`561b565`), so the hold margin is still 1.1 ps.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
