@@ -33,7 +33,7 @@ three retimings. It stands in `signoff/pending`, so by the specification's rule
 the design is not signed off as a whole, and 1.0 is released from this routed
 database with the miss listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
-record, in 30 minutes, and on `2730452` in 11 minutes. Commits after the release
+record, in 30 minutes, on `2730452` in 11 minutes, and on `561b565` in 11 minutes. Commits after the release
 change records, documents and this file; the ECO stage changed in three of them and
 is back to the release's in `561b565`.
 
