@@ -48,7 +48,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/global_route.odb $(FLOW)/route.tcl $(SETU
 # come sooner than the ECO's detailed route allows
 ECO ?= yes
 
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl flow/lib/clocks.tcl flow/lib/eco.tcl FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.odb constraints/func.sdc constraints/shift.sdc $(FLOW)/eco.tcl $(FLOW)/eco_route.sh $(SETUP) flow/lib/views.tcl flow/lib/vt.tcl flow/lib/clocks.tcl flow/lib/eco.tcl FORCE
 	$(call stamp,ECO=$(ECO))
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.odb $(FLOW)/finish.tcl $(SETUP) flow/lib/views.tcl FORCE
@@ -97,6 +97,8 @@ ifeq ($(ECO),no)
 else
 	ECO_MODE=func $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_func.log
 	ECO_MODE=shift $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_shift.log
+	$(FLOW)/eco_route.sh $(FLOW)/eco.tcl
+	ECO_MODE=report $(OPENROAD) $(FLOW)/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_report.log
 endif
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp

@@ -1,4 +1,7 @@
-# Timing ECO of arklow_mdet on the routed database, one mode a session (ECO_MODE = func or shift)
+# Timing ECO of arklow_mdet on the routed database, one step a session (ECO_MODE = func,
+# shift, route or report). The func session edits for func, the shift session edits for
+# shift, the route session routes what both changed, and the report session times func
+# on the result.
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/arklow_mdet/setup.tcl
 foreach lib {views vt clocks eco} {
@@ -8,23 +11,116 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 set mode $::env(ECO_MODE)
-set input [dict get {func route shift eco_func} $mode]
-set output [dict get {func eco_func shift eco} $mode]
+set input [dict get {func route shift eco_func route eco_unrouted report eco} $mode]
+set output [dict get {func eco_func shift eco_unrouted route eco report eco} $mode]
 open_stage $build_dir/$input.odb
 set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$mode.sdc
-if {$mode eq "shift"} {
+read_sdc [file dirname $flow_dir]/constraints/[dict get {func func shift shift route shift report func} $mode].sdc
+if {$mode in {shift route}} {
     free_scan_enable
 }
 set_parasitic_model
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock M4-$max_routing_layer
+set block [ord::get_db_block]
 
 # Extracted parasitics
 # The kit has one set of extraction rules, so one SPEF serves both corners. It was
-# written after the input database, because extraction drops the router's patches.
+# written after the routed database, because extraction drops the router's patches.
+# The func and shift sessions leave the wires of their hold buffers' nets to the route
+# session, so both read the routed stage's SPEF: a twin keeps every wire, and only the
+# nets that a func hold buffer split lack their new parts in the shift session.
+if {$mode eq "report"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+    puts "func after the ECO"
+    report_vt_mix
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_func_setup_after.txt
+    report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_func_hold_after.txt
+    exit
+}
+
+# Routing of both sessions' hold buffers
+# The route session reads the database that the shift session left, with the wires of
+# the hold buffers' nets taken off, and runs the detailed router once for both modes.
+# An incremental detailed route of this block stopped twice in its third pass with
+# DRT-1231 (a pin whose access points all fall outside the router's window) on the SE
+# pin of u_fp.fp_s1_im_rows[1][10], whose net no edit had touched. The nets of such
+# pins lose their wires as well and are routed again from their guides: those listed
+# here, and those that the flow's retry (flow/arklow_mdet/eco_route.sh) appends to
+# eco_route_pins.txt after a route that stopped so.
+set route_pins_file $build_dir/eco_route_pins.txt
+set known_pins {{u_fp.fp_s1_im_rows\[1\]\[10\]$_DFF_P_/SE}}
+if {$mode eq "route"} {
+    set channel [open $build_dir/eco_hold_cells.txt]
+    set new_cells [lsearch -all -inline -not -exact [split [string trim [read $channel]] "\n"] {}]
+    close $channel
+    set pins $known_pins
+    if {[file exists $route_pins_file]} {
+        set channel [open $route_pins_file]
+        foreach line [lsearch -all -inline -not -exact [split [string trim [read $channel]] "\n"] {}] {
+            if {$line ne ""} {
+                lappend pins $line
+            }
+        }
+        close $channel
+    }
+    set reroute [llength $new_cells]
+    if {$reroute} {
+        set cleared {}
+        foreach pin $pins {
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: instance of pin $pin is not in the database"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: pin $pin has no net"
+            }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                dict set cleared [$net getName] 1
+            }
+        }
+        puts "eco: [llength $new_cells] hold cells to route; wires taken off [dict size $cleared] more nets for [llength $pins] pins without access"
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    } else {
+        puts "eco: no hold cell to route"
+    }
+    global_connect
+    write_stage $output
+
+    # Swapped twins keep every wire, so the routed stage's parasitics still hold, and
+    # only a rerouted block is extracted again.
+    if {$reroute} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $build_dir/eco.spef
+    } else {
+        file copy -force $build_dir/route.spef $build_dir/eco.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+    puts "shift after the ECO"
+    report_vt_mix
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_shift_setup_after.txt
+    report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_shift_hold_after.txt
+    exit
+}
+
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$input.spef
+    read_spef -corner $corner $build_dir/route.spef
 }
 
 puts "$mode before the ECO"
@@ -39,7 +135,6 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/${outp
 # layout, so the routed wires stay as they are.
 set scan_flop_cells {SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 set fast_cells {*_ASAP7_75t_SL}
-set block [ord::get_db_block]
 if {$mode eq "func"} {
     set swapped [swap_failing_paths 6 2000 3]
     puts "eco: $swapped cells swapped to SLVT"
@@ -67,20 +162,31 @@ if {$mode eq "func"} {
     puts "eco: $strengthened drivers swapped to SLVT for slew"
 }
 
+# Hold margin for a flat top
+# A top that times this block flat reads hold inside it 4 to 6 ps worse than the block
+# alone does, so the routed block keeps 8 ps of hold at FF. The sixth run ended at
+# 1.1 ps, with 251 endpoints under 8 ps, most of them plain copies into the array's
+# and the output stage's registers.
+set hold_margin 8
+
 # Hold by threshold voltage
-# The routed block's last hold misses take the slower twin (SLVT to LVT, LVT to RVT) of
-# the cell with the most setup slack on each path, which again keeps every wire. Only
-# the func session swaps, because the shift SDC does not see func setup.
+# Paths under the margin first take the slower twin (SLVT to LVT, LVT to RVT) of the
+# cell with the most setup slack on each path, which again keeps every wire. Only the
+# func session swaps, because the shift SDC does not see func setup.
 if {$mode eq "func"} {
-    set slowed [swap_hold_paths 4 500 3 40]
+    set slowed [swap_hold_paths 4 500 $hold_margin 40]
     puts "eco: $slowed cells swapped to a slower twin for hold"
 }
 
-# Hold
-# Hold buffers need new wires, and the detailed router sweeps the whole block on each
-# pass, about 25 minutes at 138,000 instances. Hold is repaired ahead of routing with
-# margins, so here it is repaired only when ECO_HOLD is yes.
-set hold_repair [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "yes"}]
+# Hold buffers
+# What the swaps leave under the margin gets hold buffers. The detailed router sweeps
+# the whole block whenever it runs, 8 to 9 minutes a pass at 138,000 instances, so it
+# runs once, in the route session, for the buffers of both modes: the func and shift
+# sessions each place their buffers, take the wires off the nets they touch and
+# global-route them, and write the cells they added.
+set pending_file $build_dir/eco_func_hold_cells.txt
+set hold_repair [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1]]
+set changed {}
 if {$hold_repair} {
     set before {}
     foreach inst [$block getInsts] {
@@ -88,8 +194,7 @@ if {$hold_repair} {
     }
     global_route -start_incremental
     set_repair_cells 0
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 72
-    set changed {}
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -121,35 +226,41 @@ if {$hold_repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $changed] hold cells, [dict size $touched] nets rerouted"
+    puts "eco: $mode [llength $changed] hold cells, [dict size $touched] nets to route again"
     global_route -end_incremental
-    if {[llength $changed]} {
-        detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+} else {
+    puts "eco: $mode no hold path under $hold_margin ps"
+}
+if {$mode eq "func"} {
+    set channel [open $pending_file w]
+    foreach inst $changed {
+        puts $channel [$inst getName]
     }
-} else {
-    puts "eco: hold not repaired on the routed block"
+    close $channel
+    global_connect
+    write_stage $output
+    puts "eco: func routing left to the shift session; func is timed after it in the report session"
+    exit
 }
+
+# The shift session writes every hold cell of both sessions for the route session, and
+# the database with their nets' wires taken off.
+set channel [open $pending_file]
+set func_names [lsearch -all -inline -not -exact [split [string trim [read $channel]] "\n"] {}]
+close $channel
+foreach name $func_names {
+    if {[$block findInst $name] eq "NULL"} {
+        error "eco: func hold cell $name is not in the database"
+    }
+}
+set channel [open $build_dir/eco_hold_cells.txt w]
+foreach name $func_names {
+    puts $channel $name
+}
+foreach inst $changed {
+    puts $channel [$inst getName]
+}
+close $channel
+puts "eco: [llength $func_names] func and [llength $changed] shift hold cells to route"
 global_connect
-
 write_stage $output
-
-# Reports
-# Swapped twins keep every wire, so the input's parasitics still hold, and only a
-# rerouted block is extracted again.
-if {$hold_repair} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$output.spef
-} else {
-    file copy -force $build_dir/$input.spef $build_dir/$output.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$output.spef
-}
-puts "$mode after the ECO"
-report_vt_mix
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/${output}_setup_after.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/${output}_hold_after.txt
