@@ -11,10 +11,15 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The block's present sign-off is release 1.0 (run ``release-1.0``), which
-rebuilt the database of run ``2026-12-21-sixth-signoff`` byte for byte, so the
-figures that name the sixth run hold for the release. The committed hand-off
-views, the early Liberty views among them, were written from that database. Figures from earlier runs name their own. Figures that pass through the
+table. The tagged release is 1.0 (run ``release-1.0``), which rebuilt the
+database of run ``2026-12-21-sixth-signoff`` byte for byte, so the figures that
+name the sixth run hold for the release. The present database is that of run
+``2026-12-22-seventh-signoff``: the same routed database with an ECO of 254 slower
+twins and 22 hold buffers for 7.7 ps of hold at FF (1.1 ps in the release). The
+committed hand-off views, the early Liberty views among them, were written from
+it. The clock and constraint figures below are the seventh run's; they moved by
+at most 2.8 ps from the sixth run's. Other figures that name the sixth run were
+not measured again where the ECO does not change them (pins, grid, abstract, tree). Figures from earlier runs name their own. Figures that pass through the
 register files rest on their typical-only timing view and are estimates.
 
 Outline and pins
@@ -88,34 +93,36 @@ Corner   Mean arrival at the         Reference register in       Insertion in th
          registers after             ``func``, early and late    view, earliest to latest
          ``core_clk``
 =======  ==========================  ==========================  ============================
-SS       421.5 ps                    391.8 and 451.2 ps          370.4 to 450.9 ps
-TT       319.8 ps                    no TT view                  no TT view
-FF       262.9 ps                    244.8 and 281.0 ps          234.4 to 297.5 ps
+SS       421.9 ps                    389.8 and 454.0 ps          370.8 to 451.1 ps
+TT       319.8 ps (sixth run)        no TT view                  no TT view
+FF       263.1 ps                    245.0 and 281.3 ps          234.8 to 297.6 ps
 =======  ==========================  ==========================  ============================
 
-All figures are from run ``2026-12-21-sixth-signoff``. The mean is sign-off's own
-measure, from its ``clocks`` check. The reference register is the one whose
+The figures are from run ``2026-12-22-seventh-signoff`` but for TT, which is the
+sixth run's. The means are those of ``make tree-figures`` on the final database;
+in the sixth run sign-off's own ``clocks`` check read 421.5 and 262.9 ps. The reference register is the one whose
 arrival sign-off finds nearest the mean. Its arrivals are those written into the
 functional SDC views, with the block's 5% derates, and their midpoint equals the
 mean at SS and FF. The insertion is the rising edge's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty views, in nominal delays. It spans every
 register and register file, the gated ones included, so neither end is the mean.
 In ``shift`` the clock gates are open and the reference register changes, to
-395.9 and 456.2 ps at SS and 251.1 and 285.6 ps at FF.
+396.1 and 456.4 ps at SS and 250.8 and 286.0 ps at FF.
 
 The clock tree puts the port registers of each edge on groups of their own, so
 those of ``core_clk`` are clocked at most 25.7 ps (SS), 21.7 ps (TT) and 19.6 ps
-(FF) from the mean, against sign-off's limit of 47.05 ps, with no ECO on the
-clock. The clock-pin slew is 28.3 ps at TT. The block was closed with
+(FF) from the mean before any ECO in the sixth run, against sign-off's limit of
+47.05 ps, with no ECO on the clock (25.4 ps at SS and 19.4 ps at FF after the
+seventh run's ECO). The clock-pin slew is 28.3 ps at TT. The block was closed with
 ``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge, so the top
 should deliver an edge at least as sharp. The clock pins load the top
 with 12.2 fF (``core_clk``) and 4.4 fF (``ring_clk``) at SS in the Liberty views of
 run ``2026-12-21-sixth-signoff`` (11.7 and 3.8 fF in the early views).
 
 ``ring_clk`` is asynchronous to ``core_clk``. Its reference register is clocked
-77.6 and 91.5 ps after the pin at SS and 47.8 and 55.9 ps at FF, and the Liberty
-views give an insertion of 69.1 to 76.4 ps at SS and 43.7 to 49.2 ps at FF (run
-``2026-12-21-sixth-signoff``). No port of the block is timed against both clocks,
+77.7 and 91.6 ps after the pin at SS and 47.9 and 56.0 ps at FF, and the Liberty
+views give an insertion of 69.1 to 76.5 ps at SS and 43.8 to 49.2 ps at FF (run
+``2026-12-22-seventh-signoff``). No port of the block is timed against both clocks,
 and every crossing between them is inside the block. A register access crosses by
 a handshake. The ring node holds the request words steady and toggles a request bit,
 which the core samples through a two-flop synchronizer (``sync_2ff``), and the
@@ -176,9 +183,9 @@ open. The setup uncertainty is 28 ps, the hold uncertainty 8 ps and the derates
 mean arrival of their own chain's clock, ``scan_en`` has a 1.5 ns input budget,
 and the functional ports and the resets keep their functional constraints. A load
 of a core chain takes 1,672 shifts, or 8.4 us. The scan flop has only an inverted
-output, so every chain stage inverts. In run ``2026-12-21-sixth-signoff`` shift
+output, so every chain stage inverts. In run ``2026-12-22-seventh-signoff`` shift
 setup passes by 429.3 ps (SS), 586.5 ps (TT) and 672.6 ps (FF), shift hold by
-18.1, 10.9 and 1.1 ps, and the scan flush passes through all nine chains of the
+18.4, 14.5 and 7.7 ps, and the scan flush passes through all nine chains of the
 final netlist.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times its
@@ -274,7 +281,7 @@ repository holds no netlist, SPEF or GDS. Each of them comes out byte for byte t
 same from the same database, so ``views/manifest.txt`` identifies it by size and
 SHA-256. The manifest also names the generator of every view, the commit whose
 scripts wrote them and the hash of ``final.odb``. The committed views, the early
-Liberty views among them, are those of run ``2026-12-21-sixth-signoff``.
+Liberty views among them, are those of run ``2026-12-22-seventh-signoff``.
 
 =======================================  =========  =============================================
 File                                     Kept       Contents
@@ -313,21 +320,21 @@ is nearest the mean (``-reference_pin``, found by sign-off's ``at_mean_arrival``
 That register is inside the block, so the SDC views state each budget against the
 clock port with the register's arrival at that corner added, the late arrival to a
 ``-max`` delay and the early one to a ``-min`` delay, as STA takes them. From the
-views of run ``2026-12-21-sixth-signoff``:
+views of run ``2026-12-22-seventh-signoff``:
 
 =================================  ===============  ===============  ===============  ===============
 Port, delay in ps (max / min)      func SS          func FF          shift SS         shift FF
 =================================  ===============  ===============  ===============  ===============
-``s_axis_*`` input                 831.2 / 391.8    661.0 / 244.8    836.2 / 395.9    665.6 / 251.1
-``m_axis_*`` output                -31.2 / -391.8   139.0 / -244.8   -36.2 / -395.9   134.4 / -251.1
-``ring_in_*`` input                4091.5 / 77.6    4055.9 / 47.8    4091.5 / 77.6    4055.9 / 47.8
-``ring_out_*`` output              3908.5 / -77.6   3944.1 / -47.8   3908.5 / -77.6   3944.1 / -47.8
-``scan_in[7:0]`` input             bound only       bound only       1956.2 / 395.9   1785.6 / 251.1
-``scan_out[7:0]`` output           -31.2 / -391.8   139.0 / -244.8   1043.8 / -395.9  1214.4 / -251.1
+``s_axis_*`` input                 834.0 / 389.8    661.3 / 245.0    836.4 / 396.1    666.0 / 250.8
+``m_axis_*`` output                -34.0 / -389.8   138.7 / -245.0   -36.4 / -396.1   134.0 / -250.8
+``ring_in_*`` input                4091.6 / 77.7    4056.0 / 47.9    4091.6 / 77.7    4056.0 / 47.9
+``ring_out_*`` output              3908.4 / -77.7   3944.0 / -47.9   3908.4 / -77.7   3944.0 / -47.9
+``scan_in[7:0]`` input             bound only       bound only       1956.4 / 396.1   1786.0 / 250.8
+``scan_out[7:0]`` output           -34.0 / -389.8   138.7 / -245.0   1043.6 / -396.1  1214.0 / -250.8
 =================================  ===============  ===============  ===============  ===============
 
-The 380 ps input budget at SS in ``func`` is thus 831.2 ps after the edge at
-``core_clk``, because the reference register is clocked 451.2 ps after it. There
+The 380 ps input budget at SS in ``func`` is thus 834.0 ps after the edge at
+``core_clk``, because the reference register is clocked 454.0 ps after it. There
 is no TT view.
 
 Liberty views
@@ -361,7 +368,9 @@ netlist with its SPEF, under the committed functional SDC view of that corner wi
 its derates taken off, since the views carry nominal delays. It compares every
 port's setup and hold slack and each clock's insertion, which must agree within
 9.4 ps (1% of the core period). On the final database of run
-``2026-12-21-sixth-signoff``, with its committed views:
+``2026-12-22-seventh-signoff``, with its committed views, the slack rows came out as
+in the sixth run to 0.1 ps, and the largest insertion differences were -5.40 ps at
+SS and -2.19 ps at FF:
 
 =================================  ==============  ==============
 Figure, Liberty less netlist       SS              FF
@@ -396,12 +405,16 @@ Hold with the block timed flat
 
 The top should time hold at the block's ports, and any port path within 40 ps of
 its limit, flat through the netlist and SPEF, since 40 ps covers the largest
-difference recorded above (39.2 ps). Inside the block, hold passes with 1.1 ps to
-spare at FF, 10.9 ps at TT and 18.1 ps at SS in both modes (run
-``2026-12-21-sixth-signoff``). The flow repairs hold 10 ps above the SDC before
-routing, routing took all of that back and more, and the ECO's slower twins
-brought FF back to 1.1 ps. A top that times the block flat must therefore add
-less than 1.1 ps of pessimism to the block's own hold checks at FF,
+difference recorded above (39.2 ps). Inside the block, hold passes with 7.7 ps to
+spare at FF, 14.5 ps at TT and 18.4 ps at SS in both modes (run
+``2026-12-22-seventh-signoff``; release 1.0 has 1.1, 10.9 and 18.1 ps). The flow
+repairs hold 10 ps above the SDC before routing, and routing takes all of that
+back and more. The ECO then gives the paths under 8 ps at FF slower twins and 22
+hold buffers, and 7.7 ps is what the routed result keeps. A block timed flat reads
+hold inside it 4 to 6 ps worse than alone, by the figure in ``signoff help
+closing``; this database was not timed flat. A top that times the block flat must
+therefore add less than 7.7 ps of pessimism to the block's own hold checks at FF
+(1.1 ps with release 1.0),
 whether through a hold uncertainty above the block's 8 ps, derates beyond its 5%
 (10% on the register files) or a slower edge at ``core_clk``, or it will report
 hold misses inside the block that only a new block run can repair.
@@ -446,10 +459,10 @@ which can change how many of them it gets (see Supplies).
 
 One ``core_clk`` tree at the top feeds all twelve copies. The top must deliver the
 edge at each copy's pin ahead of its own registers that exchange stream data with
-that copy, by the copy's mean register arrival (421.5 ps at SS, 262.9 ps at
+that copy, by the copy's mean register arrival (421.9 ps at SS, 263.1 ps at
 FF), because the 380 ps and 420 ps budgets are counted from that arrival. A tool
-that balances the pin to the Liberty view's ``max_clock_tree_path`` (450.9 ps at
-SS) or ``min_clock_tree_path`` (370.4 ps) will place it wrong by 29 or 51 ps. The
+that balances the pin to the Liberty view's ``max_clock_tree_path`` (451.1 ps at
+SS) or ``min_clock_tree_path`` (370.8 ps) will place it wrong by 29 or 51 ps. The
 copies exchange no data on ``core_clk``, so they need no balancing against one
 another unless the top chains their scan chains.
 

@@ -98,3 +98,11 @@ release's figures and verdict stand, and the hold at FF stays at 1.1 ps. The
 committed views are the release's. The routed database rebuilt here was not
 compared with the release's byte for byte; only the ECO's figures before any
 edit were compared, and they are equal.
+
+Third try
+---------
+
+The third try, in ``2026-12-22-seventh-signoff``, took the wires off the SE pin's
+net before the route and left out the neighbouring-net clearing. Its detailed route
+passed the third pass and ended with no violation after four, and sign-off passed
+on the result with 7.7 ps of hold at FF.

@@ -51,6 +51,7 @@ Run                          Commit       Stage         WNS (ps)  TNS (ns)  Hold
 2026-12-21-sixth-signoff     f40361c      global route  +3.0      0         +7.4       0         n/a  n/a         140,997  0.6
 2026-12-21-sixth-signoff     3dbf156      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
 release-1.0                  636d2e6      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
+2026-12-22-seventh-signoff   beb93a6      routed        +4.9      0         +7.7       0         0    18,646      136,026  0.7
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
@@ -123,3 +124,9 @@ folder with the release's flow and ran an ECO for 8 ps of hold at FF on it twice
 DRT-1231, so the run has no row: it made no database past the routed one, whose
 ECO figures before any edit equal the sixth run's (-14.86 ps setup, -2.10 ps
 hold).
+
+The seventh sign-off run is the release's RTL and flow up to the routed database,
+rebuilt from an empty build folder, with the ECO for 8 ps of hold at FF (254
+slower twins and 22 hold buffers, routed in a session of their own). Its routed row
+has sign-off's figures, from ``signoff run --record`` at beb93a6, after the ECO;
+before it, setup and hold read as in the sixth run (-14.86 ps and -2.10 ps).

@@ -8,10 +8,10 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/release-1.0-routed.png" alt="Routed layout" width="360">
+<img src="runs/2026-12-22-seventh-signoff-routed.png" alt="Routed layout" width="360">
 
-The routed block of release 1.0: register files at the north and south edges, the
-monitor keep-out in the middle region.
+The routed block of the seventh sign-off run: register files at the north and south
+edges, the monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
 `doc/interface.rst`, the notes for the top level are `doc/integration.rst`, the
@@ -28,40 +28,52 @@ folder gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and
 build repeated the sixth sign-off run byte for byte, from the synthesized netlist
 to the GDS, the SPEF and every committed view.
 
+The seventh sign-off run (`runs/2026-12-22-seventh-signoff.rst`) is the present
+database of `main`: the release's RTL and flow up to the routed database, rebuilt
+from an empty build folder, and an ECO that keeps 7.7 ps of hold at FF in place of
+1.1 ps, for a top that times the block flat. `signoff run --record` on it, at
+`beb93a6`, gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and the
+committed views are its. It was not made by one `make signoff` from a clean
+checkout of one commit (the routed database came from `0b2c386`, whose stages up
+to it are the same), and `signoff run --release` was not run on it, so release
+1.0 stays the tagged release.
+
 Every project check passes but stage balance, where 1 of 26 stages is short after
 three retimings. It stands in `signoff/pending`, so by the specification's rule
-the design is not signed off as a whole, and 1.0 is released from this routed
-database with the miss listed. CI (`.ci/run`) passed from a clean clone with
+the design is not signed off as a whole; release 1.0 and the seventh run both
+carry the miss, listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
-record, in 30 minutes, on `2730452` in 11 minutes, and on `561b565` in 11 minutes. Commits after the release
-change records, documents and this file; the ECO stage changed in three of them and
-is back to the release's in `561b565`.
+record, in 30 minutes, on `2730452` in 11 minutes, and on `561b565` in 11 minutes.
+After the release, the ECO stage changed in `2730452`, `3520adb` and `dc83b95`, was
+back to the release's in `561b565`, and changed again in `2b5d244` for the seventh
+run; `beb93a6` renewed the views, and the other commits change records, documents
+and this file.
 
 ## Targets and results
 
-Figures are from the release run of commit `636d2e6` (`runs/release-1.0.rst`),
-except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
+Figures are from the seventh sign-off run, whose sign-off ran at commit `beb93a6`
+(`runs/2026-12-22-seventh-signoff.rst`), except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
 (`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup +5.5 ps at SS, +241.9 at TT, +309.6 at FF in `func`; +429.3 ps in `shift` |
-| Hold | met at SS, TT and FF in both modes | +1.1 ps at FF, +10.9 at TT, +18.1 at SS |
-| Port registers | within 47.05 ps of the mean clock arrival | 25.7 ps at SS, 21.7 at TT, 19.6 at FF, before any ECO |
+| Clock | 941 ps at SS, 0.63 V, 100 C | setup +4.9 ps at SS, +241.7 at TT, +309.8 at FF in `func`; +429.3 ps in `shift` |
+| Hold | met at SS, TT and FF in both modes | +7.7 ps at FF, +14.5 at TT, +18.4 at SS (release 1.0: +1.1, +10.9, +18.1) |
+| Port registers | within 47.05 ps of the mean clock arrival | 25.7 ps at SS, 19.6 at FF before any ECO, as in the sixth run (21.7 at TT there); 25.4 and 19.4 after it |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
-| Size | about 52,000 placed cells | 125,810 synthesized, 136,004 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes) |
+| Size | about 52,000 placed cells | 125,810 synthesized, 136,026 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes) |
 | Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.4% routed utilization |
 | Vt mix | SLVT at most 35% of cells | 0.7% |
 | Power | at TT on the workload | 48.3 mW, 19.1 mW of it in the register files (the specification's figures) |
 | IR drop | within 3% a rail | 1.58% on VDD, 2.41% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 720,614 um; DRC and LVS pass |
+| Routing, DRC, LVS | clean | 0 router violations, 720,704 um; DRC and LVS pass |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | 27 of 30, 20 of 20 in control; 99.9% lines, 99.4% branches |
 | Stage balance | 75% to 100% of 913 ps a stage | **miss**: 1 of 26 stages under, `gj_recip_s3` at 450 ps |
 | Register fanout | at most 32 loads | 31 |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | late and early views within 6.0 ps of the netlist in setup, hold and insertion |
+| Liberty views | port timing as the netlist | late and early views within 6.0 ps (5.97) of the netlist in setup, hold and insertion |
 
 ## Open
 
@@ -78,18 +90,17 @@ except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
   behind it (`u_gram.gram_offd[107:90]` and `u_gram.gram_s2_sum[12]`) are not
   proved. The 18 bits of `gram_offd` never changed in those cycles. The other three
   are overflow flags of the output lanes that the prover left undecided.
-* Hold at FF has 1.1 ps of margin, and setup at SS 5.5 ps. Setup before the ECO
-  came out 17.9 ps below the global-route figure and took 83 SLVT swaps. On the
-  worst path the launching `SDFHx1` drives 28% more load once routed, at 344 ps of
-  slew, which repair at global route does not see, since it sizes no flops. A top
-  that times the block flat and adds more than 1.1 ps of pessimism to hold at FF
-  will report misses inside the block. An ECO that keeps 8 ps of hold at FF, by
-  slower twins and then hold buffers with one detailed route for both modes, was
-  run twice on a routed database rebuilt from a clean build folder
-  (`runs/2026-12-22-hold-margin.rst`): it took 254 cells to a slower twin and
-  placed 22 hold buffers, and both times its detailed route stopped in the third
-  pass with DRT-1231 on a scan flop's SE pin that no edit touched. The ECO stage
-  is back to the release's (`561b565`), so the hold margin is still 1.1 ps.
+* Hold at FF has 7.7 ps of margin, 0.3 ps short of the 8 ps that the ECO aims at
+  for a top that times the block flat, which reads hold inside a block 4 to 6 ps
+  worse than the block alone. Release 1.0 has 1.1 ps. The ECO took 254 cells to a
+  slower twin and placed 22 hold buffers; its detailed route stopped twice with
+  DRT-1231 on a scan flop's SE pin (`runs/2026-12-22-hold-margin.rst`) and routed
+  clean once that pin's net was routed anew. Flat timing of a top on this database
+  was not run.
+* Setup at SS has 4.9 ps of margin. Setup before the ECO comes out 17.9 ps below
+  the global-route figure and takes 83 SLVT swaps. On the worst path the launching
+  `SDFHx1` drives 28% more load once routed, at 344 ps of slew, which repair at
+  global route does not see, since it sizes no flops.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
@@ -122,8 +133,9 @@ input. It takes about 20 minutes.
 rebuilds the block from a clean checkout to GDS and the hand-off views, runs the
 project's own checks (scan flush, stage balance, register fanout, Vt mix, routed
 floorplan, reset simulation, the Liberty views against the netlist), and then
-`signoff run signoff/arklow_mdet.toml --record`. It takes about four hours and
-40 GB of memory, most of both in detailed routing. `make views` copies the
+`signoff run signoff/arklow_mdet.toml --record`. It takes two and a half to four
+hours, depending on the machine (the seventh run's stages added up to about two and
+a half), and 40 GB of memory, most of both in detailed routing. `make views` copies the
 hand-off views into `views/` with their manifest, to be committed whenever the
 database changes, since sign-off's `rebuilt` check holds them to the build's.
 `LANES=4 sh tb/run.sh workload` runs the testbench at four lanes on the RTL.
