@@ -8,9 +8,9 @@ Not released. ``main`` carries the database of the seventh sign-off run
 (``runs/2026-12-22-seventh-signoff.rst``): the RTL, the constraints and every
 stage up to the routed database are release 1.0's, and the ECO adds 254 slower
 twins and 22 hold buffers, for 7.7 ps of hold at FF in place of 1.1 ps, at 0.6 ps
-of setup at SS (+4.9 ps). ``signoff run --record`` passed on it, with stage
-balance still pending. ``signoff run --release`` was not run on it, and it was not
-built by one ``make signoff`` from a clean checkout of one commit. The committed
+of setup at SS (+4.9 ps). ``signoff run --record`` and ``signoff run --release``
+passed on it, with stage balance still pending. It was not built by one ``make
+signoff`` from a clean checkout of one commit, so it is not a release. The committed
 hand-off views are its; release 1.0's are those at tag ``v1.0``.
 
 Release 1.0

@@ -85,8 +85,12 @@ before the ECO is the release's. The clock tree and global route were not compar
 figure by figure. The in-session setup figure of -1,083.16 ps after the hold swaps,
 noted in ``2026-12-22-hold-margin``, came up again. The ``report`` session, which
 reads the database and SPEF afresh, reads +4.88 ps, and so does sign-off, so it is
-an artefact of the session's incremental timing after ``swapMaster``. Its cause
-was not traced further.
+an artefact of the session's incremental timing. Two probe sessions on the routed
+database and its SPEF did not reproduce it: one that ran the setup swaps and a
+round of hold swaps, and one that also ran the port-register report, the port
+clock swaps and, after the hold swaps, the slew swaps. Both read +5.46 ps after
+every step. The ECO runs the slew swaps before the hold swaps and writes its
+reports in between, and that order was not probed.
 
 Own checks
 ----------
@@ -148,6 +152,13 @@ hold-buffer count and their power come from ``make tree-figures`` with
 ``TREE_ODB`` and ``TREE_SPEF`` naming the final database and SPEF. Before the ECO
 the spread is the ECO log's.
 
+``signoff run signoff/arklow_mdet.toml --release --out
+build/signoff-release/arklow_mdet`` then ran on the same database at ``5fe2aa8``
+(which adds only this record and documents), from 21:09 to 21:35::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS arklow_mdet: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Hold at FF ends at 7.7 ps, 0.3 ps short of the 8 ps the ECO aimed at. Repair's
 estimate on the global routes of the new nets read +8.0 ps; the worst path after
 routing, ``u_gram.gram_s2_sum[12][3]`` to ``u_gram.gram_offd[147]``, carries no
@@ -196,7 +207,7 @@ Not run or not met
 * This database was not built by one ``make signoff`` from a clean checkout of one
   commit: the stages up to the routed database ran at ``0b2c386``, the ECO and the
   rest at ``2b5d244``, and the own checks and sign-off at ``beb93a6``. The stage
-  inputs of the routed database are the same at all three commits. ``signoff run
-  --release`` was not run, and release 1.0 stays the tagged release.
+  inputs of the routed database are the same at all three commits, so release
+  1.0 stays the tagged release.
 * The flat hold of a top was not timed on this database; the 4 to 6 ps comes from
   ``signoff help closing``.

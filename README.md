@@ -35,8 +35,8 @@ from an empty build folder, and an ECO that keeps 7.7 ps of hold at FF in place 
 `beb93a6`, gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and the
 committed views are its. It was not made by one `make signoff` from a clean
 checkout of one commit (the routed database came from `0b2c386`, whose stages up
-to it are the same), and `signoff run --release` was not run on it, so release
-1.0 stays the tagged release.
+to it are the same), so release 1.0 stays the tagged release, although `signoff
+run --release` on it, at `5fe2aa8`, gave **SIGNOFF PASS** too (30 checks).
 
 Every project check passes but stage balance, where 1 of 26 stages is short after
 three retimings. It stands in `signoff/pending`, so by the specification's rule
