@@ -44,7 +44,7 @@ the design is not signed off as a whole; release 1.0 and the seventh run both
 carry the miss, listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
 record, in 30 minutes, on `2730452` in 11 minutes, on `561b565` in 11 minutes, and on
-`5fe2aa8`, which lands the seventh run, in 11 minutes.
+`5fe2aa8`, which lands the seventh run, and on `cc9aeea` in 11 minutes each.
 After the release, the ECO stage changed in `2730452`, `3520adb` and `dc83b95`, was
 back to the release's in `561b565`, and changed again in `2b5d244` for the seventh
 run; `beb93a6` renewed the views, and the other commits change records, documents
