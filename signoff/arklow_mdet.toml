@@ -177,15 +177,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
 
-# Merged register copies
-# The Gram unit holds bits 18:15 of the peak eight times over, one copy for each half
-# of each rounding unit's quotient. The keep attribute sits on the copies' always
-# blocks and does not reach their flops, so synthesis merges copy 0's bit 3 with an
-# equal copy, and the registers it feeds rest on the gate-level random runs.
-[[retimed]]
-registers = ["u_gram.top_held[3]"]
-reason = "synthesis merges this copy of the held peak bit 18 with an equal copy"
-
 # Resets and the register-ring handshake
 [[crossing]]
 scheme = "reset"

@@ -33,6 +33,23 @@ hierarchy -check -top $design_name
 # Assertions are for simulation and formal runs.
 chformal -remove
 
+# Held copies of the peak
+# The Gram unit holds bits 18:15 of its peak eight times over (top_held), one copy
+# for each half of each rounding unit's quotient, beside the peak itself (peak_held).
+# The keep attribute on the copies' always blocks does not reach their flops through
+# read_slang, so opt_merge merged equal copies: top_held[3], top_held[31:27] and
+# peak_held[18] were missing from the netlist, and sign-off's rtl check found no
+# partner for top_held[3]. A keep on the nine driving flop cells stops the merge,
+# and the count fails synthesis if the RTL's registers change. Three bits also
+# took the name of a wire that the lead decode assigns from them (lead[19],
+# lead_low[19], lead_high[19]), which sorts first; a keep on the two registers'
+# wires makes their names the ones that the flops take.
+yosys proc
+set held_copies {*/w:top_held */w:peak_held %u %ci1 t:$dff %i}
+select -assert-count 9 {*}$held_copies
+setattr -set keep 1 {*}$held_copies
+setattr -set keep 1 */w:top_held */w:peak_held
+
 # Register arrays and tables
 # Arrays and case tables are mapped to flops and logic ahead of synth, whose memory
 # passes drop constant bit lanes, widen words and pull registers into table ports.
@@ -81,4 +98,7 @@ foreach lib $libs($slow_corner) {
     lappend stat_liberty -liberty $lib
 }
 tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_liberty
+# Every bit of the held copies keeps a flop of its own name (32 and 19).
+select -assert-count 32 {c:u_gram.top_held?*?$_DFF_P_}
+select -assert-count 19 {c:u_gram.peak_held?*?$_DFF_P_}
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
