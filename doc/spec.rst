@@ -78,9 +78,11 @@ register files, 18,859 um2 in all. After routing 139,268 cells were placed.
 Counted by cell type, the back end added 12,000 buffers (the clock trees and
 9,098 hold buffers among them), 1,126 inverters, 864 tie cells, because every
 constant load gets a tie cell of its own, and 71 logic cells. The third
-stage-balance retiming moved logic between the registers of four units, and the
-present RTL synthesizes to 125,820 cells, 18,880 um2 in all. It has not been
-routed yet.
+stage-balance retiming moved logic between the registers of four units, and that
+RTL synthesized to 125,820 cells, 18,880 um2 in all. The flow's synthesis now
+keeps the Gram unit's eight held copies of the peak's top bits as flops of their
+own, where it had merged four of them with equal copies, so the same RTL
+synthesizes to 125,837 cells (13,504 flops), 18,885 um2 in all.
 
 The table splits that netlist by unit. It is taken from the flow's own
 synthesis, with one report added just before the design is flattened (``make
@@ -96,7 +98,7 @@ Unit                                  Plan estimate   Cells      Flops    Area (
 ====================================  ==============  =========  =======  ==========
 input stage                           1,500           660        248      100
 sample buffer                         800             625        81       69
-Gram unit                             8,000           21,325     1,908    2,768
+Gram unit                             8,000           21,342     1,912    2,774
 Gauss-Jordan array                    16,000          58,368     6,111    7,474
 - four row lanes (``gj_lane``)                        40,932     3,728    5,347
 - reciprocal (``gj_recip``)                           3,723      187      476
@@ -108,11 +110,11 @@ equalizer lanes, two                  2,000 each      9,801      572      1,211
 output scheduler                      2,000           2,117      594      310
 ring node and registers               1,200           1,268      248      173
 reset synchronizers, top level                        13         4        2
-standard cells, total                                 125,514    13,500   16,381
+standard cells, total                                 125,531    13,504   16,387
 register files (ten macros)                           10         0        2,477
 ====================================  ==============  =========  =======  ==========
 
-The units add up to 125,514 standard cells, and the flat netlist has 296 more
+The units add up to 125,531 standard cells, and the flat netlist has 296 more
 (21.6 um2). After flattening, ``insbuf`` puts a buffer wherever a named net is a bare copy
 of another: 192 on ``m_axis_eq_tdata`` and 8 on ``ring_out_data``, whose ports
 copy the output registers of their units, 9 on ``scan_out``, and 87 on constant
@@ -125,7 +127,7 @@ the first synthesis showed. Every product is a full-width Booth multiplier with
 its own carry-save tree, and at commit ``85de3eb`` the carry-save trees alone
 were 25,318 cells, the separate adders 10,567. The floating-point normalizers of the array (leading-zero
 count, shift and rounding) are pipelined for 941 ps, so the array holds 6,111 of
-the 13,500 flops. The delay-oriented mapping keeps the prefix adders and costs
+the 13,504 flops. The delay-oriented mapping keeps the prefix adders and costs
 about 22% more cells than an area-oriented one, which mapped them to ripple
 chains too slow for the clock.
 
