@@ -69,13 +69,15 @@ check: $(BUILD_DIR)/placed.odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
 
 # The floorplan check must fail on a copy of the placed database with one register
-# file mirrored about the x axis (MX), which puts its pins off their tracks.
+# file mirrored about the x axis (MX), which puts its pins off their tracks, and the
+# core's top row removed, which leaves the frozen outline.
 check-bad: $(BUILD_DIR)/placed.odb
 	GOOD_ODB=$< BAD_ODB=$(BUILD_DIR)/check_bad.odb $(OPENROAD) scripts/flip_macro.tcl
 	if CHECK_ODB=$(BUILD_DIR)/check_bad.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(BUILD_DIR)/logs/check_bad.log 2>&1; then \
 	    echo "check-bad: the floorplan check passed a mirrored macro"; exit 1; fi
 	grep -E '^MISS .*u_hmem0 is MX' $(BUILD_DIR)/logs/check_bad.log
+	grep -E '^MISS  core has 560 rows' $(BUILD_DIR)/logs/check_bad.log
 	grep -E '^(MISS|FLOORPLAN)' $(BUILD_DIR)/logs/check_bad.log
 
 # The project's own checks, on the placed database until a routed one exists. The
