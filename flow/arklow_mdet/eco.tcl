@@ -39,6 +39,10 @@ if {$mode eq "report"} {
     report_worst_slack -max
     report_tns
     report_worst_slack -min
+    report_check_types -max_slew -violators > $reports/eco_func_slew_after.txt
+    set channel [open $reports/eco_func_slew_after.txt]
+    puts "slew violators after the ECO: [regexp -all {VIOLATED} [read $channel]]"
+    close $channel
     report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_func_setup_after.txt
     report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_func_hold_after.txt
     exit
@@ -178,23 +182,39 @@ if {$mode eq "func"} {
     puts "eco: $slowed cells swapped to a slower twin for hold"
 }
 
-# Hold buffers
-# What the swaps leave under the margin gets hold buffers. The detailed router sweeps
-# the whole block whenever it runs, 8 to 9 minutes a pass at 138,000 instances, so it
-# runs once, in the route session, for the buffers of both modes: the func and shift
+# Slew and hold buffers
+# A net that the SLVT twin of its driver leaves over the slew limit gets a buffer at
+# its driver (func only): the eighth run's routed database had one, driven by an
+# SDFHx1 whose QN fed a far scan link, still 19 ps over after the swap. What the
+# swaps leave under the hold margin gets hold buffers. The detailed router sweeps the
+# whole block whenever it runs, 8 to 9 minutes a pass at 138,000 instances, so it runs
+# once, in the route session, for the buffers of both modes: the func and shift
 # sessions each place their buffers, take the wires off the nets they touch and
 # global-route them, and write the cells they added.
 set pending_file $build_dir/eco_func_hold_cells.txt
 set hold_repair [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1]]
+set slew_repair 0
+if {$mode eq "func"} {
+    report_check_types -max_slew -violators > $reports/${output}_slew_left.txt
+    set channel [open $reports/${output}_slew_left.txt]
+    set slew_repair [regexp {VIOLATED} [read $channel]]
+    close $channel
+}
 set changed {}
-if {$hold_repair} {
+if {$hold_repair || $slew_repair} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    set_repair_cells 0
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
+    if {$slew_repair} {
+        set slew_buffers [buffer_slow_nets BUFx4_ASAP7_75t_L $reports/${output}_slew_left.txt]
+        puts "eco: $mode $slew_buffers slew buffers"
+    }
+    if {$hold_repair} {
+        set_repair_cells 0
+        repair_timing -hold -hold_margin $hold_margin -setup_margin 3 -max_buffer_percent 5 -max_utilization 72
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -226,10 +246,10 @@ if {$hold_repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $mode [llength $changed] hold cells, [dict size $touched] nets to route again"
+    puts "eco: $mode [llength $changed] hold and slew cells, [dict size $touched] nets to route again"
     global_route -end_incremental
 } else {
-    puts "eco: $mode no hold path under $hold_margin ps"
+    puts "eco: $mode no hold path under $hold_margin ps and no net over the slew limit"
 }
 if {$mode eq "func"} {
     set channel [open $pending_file w]

@@ -152,6 +152,47 @@ proc swap_slow_drivers {rounds report} {
     return $swapped
 }
 
+# Slew repair by a buffer, for what the twins leave: on each net that still has a pin
+# over its slew limit, a buffer placed at the driver takes every load, so that the
+# driver sees a short wire and the buffer drives the long one. The caller places the
+# buffers and routes their nets, as it does for hold buffers, so this runs between
+# global_route -start_incremental and -end_incremental. Returns the number of buffers.
+proc buffer_slow_nets {buffer_cell report} {
+    report_check_types -max_slew -violators > $report
+    set nets {}
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+        if {$pin eq ""} {
+            error "slew buffer: pin $name not found"
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+    }
+    close $stream
+    set added 0
+    dict for {name net} $nets {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            error "slew buffer: net $name has [llength $drivers] drivers"
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {![llength $loads]} {
+            error "slew buffer: net $name has no load pin"
+        }
+        set box [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getBBox]
+        set x [$box xMax]
+        set y [$box yMin]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
+        puts "slew buffer: $name, driven by [get_full_name [lindex $drivers 0]], [llength $loads] loads"
+    }
+    return $added
+}
+
 # Clock arrival of the registers on port paths against the mean of all registers of
 # their clock, as report_port_registers in the clock library prints it. Returns the
 # mean and a dictionary of each port register's offset from it, in ps.

@@ -25,9 +25,9 @@ for old, new in (
     if old not in text:
         sys.exit(f"eco_slack: line not found in eco.tcl: {old}")
     text = text.replace(old, new)
-cut = text.find("# Hold buffers")
+cut = text.find("# Slew and hold buffers")
 if cut < 0:
-    sys.exit("eco_slack: the hold-buffer section of eco.tcl was not found")
+    sys.exit("eco_slack: the buffer section of eco.tcl was not found")
 text = text[:cut] + """
 puts "probe: worst setup paths in the same session, after the hold swaps"
 report_checks -path_delay max -group_path_count 5 -format end
