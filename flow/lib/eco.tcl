@@ -185,8 +185,10 @@ proc buffer_slow_nets {buffer_cell report} {
         set x [$box xMax]
         set y [$box yMin]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        # Without a name for the buffer and its net this build's insert_buffer crashes.
         insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew -net_name eco_slew_net
         incr added
         puts "slew buffer: $name, driven by [get_full_name [lindex $drivers 0]], [llength $loads] loads"
     }
