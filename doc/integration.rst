@@ -14,12 +14,13 @@ Every figure here names the run that produced it. Runs are named as in the run
 table. The tagged release is 1.0 (run ``release-1.0``), which rebuilt the
 database of run ``2026-12-21-sixth-signoff`` byte for byte, so the figures that
 name the sixth run hold for the release. The present database is that of run
-``2026-12-22-seventh-signoff``: the same routed database with an ECO of 254 slower
-twins and 22 hold buffers for 7.7 ps of hold at FF (1.1 ps in the release). The
-committed hand-off views, the early Liberty views among them, were written from
-it. The clock and constraint figures below are the seventh run's; they moved by
-at most 2.8 ps from the sixth run's. Other figures that name the sixth run were
-not measured again where the ECO does not change them (pins, grid, abstract, tree). Figures from earlier runs name their own. Figures that pass through the
+``2026-12-22-eighth-signoff``: the release's RTL, with synthesis keeping four more
+flops, built again from an empty build folder, and an ECO that leaves 6.0 ps of
+hold at FF (1.1 ps in the release). Its pins, clock arrivals and port budgets
+differ from the release's; the tables below are the eighth run's, and the
+release's are in the views at tag ``v1.0``. The committed hand-off views, the
+early Liberty views among them, were written from it. Figures that name the sixth
+run were not measured again (the grid's construction, the TT mean arrival). Figures from earlier runs name their own. Figures that pass through the
 register files rest on their typical-only timing view and are estimates.
 
 Outline and pins
@@ -37,7 +38,7 @@ Pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and o
 M5 on the north and south edges. Every pin sits on a track of its layer as the kit
 lays them out (pitch 0.048 um, first track 0.012 um from the origin). Positions
 below are measured along the edge from the block's south-west corner, as the
-abstract of run ``2026-12-21-sixth-signoff`` has them. The budgets are those of the
+abstract of run ``2026-12-22-eighth-signoff`` has them. The budgets are those of the
 functional mode unless the table says otherwise. Every input, the clocks included,
 is driven by a ``BUFx4_ASAP7_75t_L`` in the block's SDC, and the outputs carry the
 loads in the table. These are the conditions under which the block was closed, and
@@ -46,24 +47,24 @@ the top's own drivers and loads take their place.
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 Ports              Edge   Layer  Pins  Place (um)        Clock       Budget                      Load
 =================  =====  =====  ====  ================  ==========  ==========================  ======
-``s_axis_est_*``   west   M4     51    y 31.2 to 39.7    core_clk    input 380 ps
-``s_axis_rx_*``    west   M4     50    y 31.6 to 40.9    core_clk    input 380 ps
-``rst_n``          west   M4     1     y 31.3            none        at most 941 ps
-``m_axis_eq_*``    east   M4     194   y 52.3 to 124.2   core_clk    output 420 ps               12 fF
-``ring_in_*``      north  M5     9     x 216.0 to 220.3  ring_clk    input 4 ns
-``ring_out_*``     north  M5     9     x 217.5 to 221.2  ring_clk    output 4 ns                 8 fF
+``s_axis_est_*``   west   M4     51    y 31.3 to 39.7    core_clk    input 380 ps
+``s_axis_rx_*``    west   M4     50    y 31.2 to 40.9    core_clk    input 380 ps
+``rst_n``          west   M4     1     y 35.1            none        at most 941 ps
+``m_axis_eq_*``    east   M4     194   y 56.9 to 124.2   core_clk    output 420 ps               12 fF
+``ring_in_*``      north  M5     9     x 216.3 to 220.6  ring_clk    input 4 ns
+``ring_out_*``     north  M5     9     x 219.4 to 221.5  ring_clk    output 4 ns                 8 fF
 ``ring_clk``       north  M5     1     x 213.6
-``ring_rst_n``     north  M5     1     x 219.8           none        at most 8 ns
+``ring_rst_n``     north  M5     1     x 220.0           none        at most 8 ns
 ``core_clk``       south  M5     1     x 20.0
-``scan_en``        south  M5     1     x 11.9            static      0 in func, 1 in shift
-``scan_in[8:0]``   south  M5     9     x 12.0 to 12.8    shift       input 1.5 ns in shift
-``scan_out[8:0]``  south  M5     9     x 11.5 to 37.8,   shift       output 1.5 ns in shift,     8 fF
-                                       and 219.1                     420 ps in func
+``scan_en``        south  M5     1     x 12.3            static      0 in func, 1 in shift
+``scan_in[8:0]``   south  M5     9     x 12.4 to 13.2    shift       input 1.5 ns in shift
+``scan_out[8:0]``  south  M5     9     x 11.5 to 12.2,   shift       output 1.5 ns in shift,     8 fF
+                                       and 219.9                     420 ps in func
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 
 That is 102 pins on the west edge, 194 on the east, 20 on the north and 20 on the
-south. The scan pins lie near the south-west corner, within x 11.5 to 37.8 um,
-except ``scan_out[5]`` at x 219.1 um near the south-east corner. Every budget is
+south. The scan pins lie near the south-west corner, within x 11.5 to 13.2 um,
+except ``scan_out[5]`` at x 219.9 um near the south-east corner. Every budget is
 counted from the block's mean register clock arrival, and its minimum is 0 in
 every case. An input budget of 380 ps means that the data may reach the pin up to
 380 ps after the clock edge at that mean arrival. An output budget of 420 ps means
@@ -93,36 +94,37 @@ Corner   Mean arrival at the         Reference register in       Insertion in th
          registers after             ``func``, early and late    view, earliest to latest
          ``core_clk``
 =======  ==========================  ==========================  ============================
-SS       421.9 ps                    389.8 and 454.0 ps          370.8 to 451.1 ps
+SS       396.0 ps                    366.3 and 425.6 ps          331.1 to 430.9 ps
 TT       319.8 ps (sixth run)        no TT view                  no TT view
-FF       263.1 ps                    245.0 and 281.3 ps          234.8 to 297.6 ps
+FF       245.1 ps                    227.4 and 262.7 ps          206.4 to 286.0 ps
 =======  ==========================  ==========================  ============================
 
-The figures are from run ``2026-12-22-seventh-signoff`` but for TT, which is the
-sixth run's. The means are those of ``make tree-figures`` on the final database;
-in the sixth run sign-off's own ``clocks`` check read 421.5 and 262.9 ps. The reference register is the one whose
+The figures are from run ``2026-12-22-eighth-signoff`` but for TT, which is the
+sixth run's and was not measured again. The means are those of ``make
+tree-figures`` on the final database. The reference register is the one whose
 arrival sign-off finds nearest the mean. Its arrivals are those written into the
 functional SDC views, with the block's 5% derates, and their midpoint equals the
 mean at SS and FF. The insertion is the rising edge's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the Liberty views, in nominal delays. It spans every
 register and register file, the gated ones included, so neither end is the mean.
 In ``shift`` the clock gates are open and the reference register changes, to
-396.1 and 456.4 ps at SS and 250.8 and 286.0 ps at FF.
+372.0 and 429.0 ps at SS and 234.8 and 270.0 ps at FF.
 
 The clock tree puts the port registers of each edge on groups of their own, so
-those of ``core_clk`` are clocked at most 25.7 ps (SS), 21.7 ps (TT) and 19.6 ps
-(FF) from the mean before any ECO in the sixth run, against sign-off's limit of
-47.05 ps, with no ECO on the clock (25.4 ps at SS and 19.4 ps at FF after the
-seventh run's ECO). The clock-pin slew is 28.3 ps at TT. The block was closed with
+those of ``core_clk`` are clocked at most 21.6 ps (SS), 18.3 ps (TT) and 17.4 ps
+(FF) from the mean in run ``2026-12-22-eighth-signoff``, against sign-off's limit
+of 47.05 ps, with no ECO on the clock. ``make tree-figures``, which counts the
+295 port registers of the data ports where sign-off counts 303, read 21.7 ps at SS
+and 16.5 ps at FF before the ECO and 21.6 and 16.4 ps after it. The clock-pin slew is 25.6 ps at TT. The block was closed with
 ``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge, so the top
 should deliver an edge at least as sharp. The clock pins load the top
-with 12.2 fF (``core_clk``) and 4.4 fF (``ring_clk``) at SS in the Liberty views of
-run ``2026-12-21-sixth-signoff`` (11.7 and 3.8 fF in the early views).
+with 12.2 fF (``core_clk``) and 5.0 fF (``ring_clk``) at SS in the Liberty views of
+run ``2026-12-22-eighth-signoff`` (11.7 and 4.3 fF in the early views).
 
 ``ring_clk`` is asynchronous to ``core_clk``. Its reference register is clocked
-77.7 and 91.6 ps after the pin at SS and 47.9 and 56.0 ps at FF, and the Liberty
-views give an insertion of 69.1 to 76.5 ps at SS and 43.8 to 49.2 ps at FF (run
-``2026-12-22-seventh-signoff``). No port of the block is timed against both clocks,
+78.2 and 91.9 ps after the pin at SS and 47.8 and 55.7 ps at FF, and the Liberty
+views give an insertion of 68.3 to 76.0 ps at SS and 43.5 to 48.9 ps at FF (run
+``2026-12-22-eighth-signoff``). No port of the block is timed against both clocks,
 and every crossing between them is inside the block. A register access crosses by
 a handshake. The ring node holds the request words steady and toggles a request bit,
 which the core samples through a two-flop synchronizer (``sync_2ff``), and the
@@ -165,14 +167,13 @@ Scan
 
 Full scan uses the kit's mux scan flop, with nine chains that never mix the
 clocks, so no chain needs a lockup latch. The lengths are those of the final
-netlist of run ``2026-12-21-sixth-signoff``, as its scan flush counted them
-(13,500 flops in all):
+netlist of run ``2026-12-22-eighth-signoff``, as its scan flush counted them
+(13,504 flops in all):
 
 =======  ============  ==========  ================================
 Chain    Clock         Flops       Ports
 =======  ============  ==========  ================================
-0 to 7   ``core_clk``  1,671 or    ``scan_in[7:0]``, ``scan_out[7:0]``
-                       1,672
+0 to 7   ``core_clk``  1,672       ``scan_in[7:0]``, ``scan_out[7:0]``
 8        ``ring_clk``  128         ``scan_in[8]``, ``scan_out[8]``
 =======  ============  ==========  ================================
 
@@ -183,9 +184,9 @@ open. The setup uncertainty is 28 ps, the hold uncertainty 8 ps and the derates
 mean arrival of their own chain's clock, ``scan_en`` has a 1.5 ns input budget,
 and the functional ports and the resets keep their functional constraints. A load
 of a core chain takes 1,672 shifts, or 8.4 us. The scan flop has only an inverted
-output, so every chain stage inverts. In run ``2026-12-22-seventh-signoff`` shift
-setup passes by 429.3 ps (SS), 586.5 ps (TT) and 672.6 ps (FF), shift hold by
-18.4, 14.5 and 7.7 ps, and the scan flush passes through all nine chains of the
+output, so every chain stage inverts. In run ``2026-12-22-eighth-signoff`` shift
+setup passes by 467.3 ps (SS), 608.4 ps (TT) and 687.2 ps (FF), shift hold by
+20.3, 13.4 and 6.0 ps, and the scan flush passes through all nine chains of the
 final netlist.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times its
@@ -235,14 +236,14 @@ the ``VDD`` rows. Within one copy that gives 24 ``VDD`` bumps (centred at x =
 17.16 + 40i, y = 10.15 + 40j um) and 18 ``VSS`` bumps (x = 7.16 + 40i, y = 30.15 +
 40j um), since only three ``VSS`` rows fit the height.
 ``scripts/bump_sources.tcl`` writes these points into the sign-off configuration
-from the grid (``make power-sources``). Run ``2026-12-21-sixth-signoff`` read a
-static drop of 1.58% on ``VDD`` and 2.41% on ``VSS`` (16.9 mV), with the register
-files at the specification's power.
+from the grid (``make power-sources``). Run ``2026-12-22-eighth-signoff`` read a
+static drop of 1.61% on ``VDD`` and 2.57% on ``VSS`` (18.0 mV), with the register
+files at the specification's power (1.58% and 2.41% in the sixth run).
 
 The specification's limit of 3% a rail covers the whole supply path, and the drops
-of the levels add. The block takes 1.58% on ``VDD`` and 2.41% on ``VSS``, which
-leaves the bumps, the package and the top's own grid 1.42% on ``VDD`` and 0.59% on
-``VSS`` (about 4.1 mV). The ``VSS`` share is the tight one. A top that puts the
+of the levels add. The block takes 1.61% on ``VDD`` and 2.57% on ``VSS``, which
+leaves the bumps, the package and the top's own grid 1.39% on ``VDD`` and 0.43% on
+``VSS`` (about 2.7 mV). The ``VSS`` share is the tight one. A top that puts the
 bumps elsewhere along the straps, or fewer of them over a copy, must read the
 block's drop again. The first grid trial of run ``2026-12-20-second-signoff`` read
 4.27% on ``VDD`` and 6.45% on ``VSS`` with the kit's placeholder register-file
@@ -281,7 +282,7 @@ repository holds no netlist, SPEF or GDS. Each of them comes out byte for byte t
 same from the same database, so ``views/manifest.txt`` identifies it by size and
 SHA-256. The manifest also names the generator of every view, the commit whose
 scripts wrote them and the hash of ``final.odb``. The committed views, the early
-Liberty views among them, are those of run ``2026-12-22-seventh-signoff``.
+Liberty views among them, are those of run ``2026-12-22-eighth-signoff``.
 
 =======================================  =========  =============================================
 File                                     Kept       Contents
@@ -320,21 +321,21 @@ is nearest the mean (``-reference_pin``, found by sign-off's ``at_mean_arrival``
 That register is inside the block, so the SDC views state each budget against the
 clock port with the register's arrival at that corner added, the late arrival to a
 ``-max`` delay and the early one to a ``-min`` delay, as STA takes them. From the
-views of run ``2026-12-22-seventh-signoff``:
+views of run ``2026-12-22-eighth-signoff``:
 
 =================================  ===============  ===============  ===============  ===============
 Port, delay in ps (max / min)      func SS          func FF          shift SS         shift FF
 =================================  ===============  ===============  ===============  ===============
-``s_axis_*`` input                 834.0 / 389.8    661.3 / 245.0    836.4 / 396.1    666.0 / 250.8
-``m_axis_*`` output                -34.0 / -389.8   138.7 / -245.0   -36.4 / -396.1   134.0 / -250.8
-``ring_in_*`` input                4091.6 / 77.7    4056.0 / 47.9    4091.6 / 77.7    4056.0 / 47.9
-``ring_out_*`` output              3908.4 / -77.7   3944.0 / -47.9   3908.4 / -77.7   3944.0 / -47.9
-``scan_in[7:0]`` input             bound only       bound only       1956.4 / 396.1   1786.0 / 250.8
-``scan_out[7:0]`` output           -34.0 / -389.8   138.7 / -245.0   1043.6 / -396.1  1214.0 / -250.8
+``s_axis_*`` input                 805.6 / 366.3    642.7 / 227.4    809.0 / 372.0    650.0 / 234.8
+``m_axis_*`` output                -5.6 / -366.3    157.3 / -227.4   -9.0 / -372.0    150.0 / -234.8
+``ring_in_*`` input                4091.9 / 78.2    4055.7 / 47.8    4091.9 / 78.2    4055.7 / 47.8
+``ring_out_*`` output              3908.1 / -78.2   3944.3 / -47.8   3908.1 / -78.2   3944.3 / -47.8
+``scan_in[7:0]`` input             bound only       bound only       1929.0 / 372.0   1770.0 / 234.8
+``scan_out[7:0]`` output           -5.6 / -366.3    157.3 / -227.4   1071.0 / -372.0  1230.0 / -234.8
 =================================  ===============  ===============  ===============  ===============
 
-The 380 ps input budget at SS in ``func`` is thus 834.0 ps after the edge at
-``core_clk``, because the reference register is clocked 454.0 ps after it. There
+The 380 ps input budget at SS in ``func`` is thus 805.6 ps after the edge at
+``core_clk``, because the reference register is clocked 425.6 ps after it. There
 is no TT view.
 
 Liberty views
@@ -349,7 +350,7 @@ tables. The views carry the setup and hold arcs of the inputs against ``core_clk
 and ``ring_clk``, with the internal path and the clock insertion folded in, one
 clock-to-output arc for each output edge, the pin capacitances, and the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pins. Their
-``area`` (21,119 um2) is that of the cells, not of the outline.
+``area`` (21,081 um2 in run ``2026-12-22-eighth-signoff``) is that of the cells, not of the outline.
 
 ``write_timing_model`` writes late paths alone, and OpenSTA times early paths
 with each pin's capacitance at the low end of the range that the kit's cell views
@@ -368,25 +369,25 @@ netlist with its SPEF, under the committed functional SDC view of that corner wi
 its derates taken off, since the views carry nominal delays. It compares every
 port's setup and hold slack and each clock's insertion, which must agree within
 9.4 ps (1% of the core period). On the final database of run
-``2026-12-22-seventh-signoff``, with its committed views, the slack rows came out as
-in the sixth run to 0.1 ps, and the largest insertion differences were -5.40 ps at
-SS and -2.19 ps at FF:
+``2026-12-22-eighth-signoff``, with its committed views, the largest differences
+were +6.00 ps in setup and -5.87 ps in hold, both at ``scan_out[8]``, and -5.43 ps
+in insertion, at SS:
 
 =================================  ==============  ==============
 Figure, Liberty less netlist       SS              FF
 =================================  ==============  ==============
-setup, inputs                      -1.7 to +4.7    -0.6 to +3.8
-setup, outputs                     +1.0 to +6.0    -1.3 to +2.5
-hold, inputs                       -5.1 to +1.9    -4.2 to +0.3
-hold, ``m_axis_*``                 -2.3 to -1.4    +0.2 to +1.0
-hold, ``ring_out_*``               -5.7 to -5.5    -2.5 to -2.3
-hold, ``scan_out``                 -5.7 to -1.4    -2.4 to +1.1
-clock insertion                    -5.4 to -0.7    -2.2 to +1.6
+setup, inputs                      -1.9 to +4.1    -0.4 to +3.4
+setup, outputs                     +1.8 to +6.0    -0.9 to +2.3
+hold, inputs                       -4.4 to +2.1    -3.8 to +0.1
+hold, ``m_axis_*``                 -3.5 to -2.2    -0.4 to +0.6
+hold, ``ring_out_*``               -5.8 to -5.7    -2.3 to -2.2
+hold, ``scan_out``                 -5.9 to -2.0    -2.4 to +0.7
+clock insertion                    -5.4 to -1.5    -2.0 to +1.2
 =================================  ==============  ==============
 
-Figures are in ps. In the slack rows a positive figure means that the views
-promise more slack than the netlist has. The comparison passes, with 6.0 ps the
-largest difference. The views do not carry three things, and the top must allow
+Figures are in ps, grouped from the comparison's tables in the build folder. In the
+slack rows a positive figure means that the views promise more slack than the
+netlist has. The comparison passes, with 6.0 ps the largest difference. The views do not carry three things, and the top must allow
 for each:
 
 * On-chip variation. A derate at the top scales the clock-to-output arcs, but the
@@ -405,16 +406,17 @@ Hold with the block timed flat
 
 The top should time hold at the block's ports, and any port path within 40 ps of
 its limit, flat through the netlist and SPEF, since 40 ps covers the largest
-difference recorded above (39.2 ps). Inside the block, hold passes with 7.7 ps to
-spare at FF, 14.5 ps at TT and 18.4 ps at SS in both modes (run
-``2026-12-22-seventh-signoff``; release 1.0 has 1.1, 10.9 and 18.1 ps). The flow
+difference recorded above (39.2 ps). Inside the block, hold passes with 6.0 ps to
+spare at FF, 13.4 ps at TT and 20.3 ps at SS in both modes (run
+``2026-12-22-eighth-signoff``; release 1.0 has 1.1, 10.9 and 18.1 ps). The flow
 repairs hold 10 ps above the SDC before routing, and routing takes all of that
-back and more. The ECO then gives the paths under 8 ps at FF slower twins and 22
-hold buffers, and 7.7 ps is what the routed result keeps. A block timed flat reads
-hold inside it 4 to 6 ps worse than alone, by the figure in ``signoff help
-closing``; this database was not timed flat. A top that times the block flat must
-therefore add less than 7.7 ps of pessimism to the block's own hold checks at FF
-(1.1 ps with release 1.0),
+back and more. The ECO then gives the paths under 8 ps at FF slower twins and
+hold buffers (85 twins and 3 buffers), and its own detailed route moves the port
+registers' capture clock 1.8 ps later, so 6.0 ps is what the routed result keeps.
+A block timed flat reads hold inside it 4 to 6 ps worse than alone, by the figure
+in ``signoff help closing``; this database was not timed flat. A top that times
+the block flat must therefore add less than 6.0 ps of pessimism to the block's own
+hold checks at FF (1.1 ps with release 1.0),
 whether through a hold uncertainty above the block's 8 ps, derates beyond its 5%
 (10% on the register files) or a slower edge at ``core_clk``, or it will report
 hold misses inside the block that only a new block run can repair.

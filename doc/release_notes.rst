@@ -4,14 +4,19 @@ Arklow-MDET release notes
 After release 1.0
 -----------------
 
-Not released. ``main`` carries the database of the seventh sign-off run
-(``runs/2026-12-22-seventh-signoff.rst``): the RTL, the constraints and every
-stage up to the routed database are release 1.0's, and the ECO adds 254 slower
-twins and 22 hold buffers, for 7.7 ps of hold at FF in place of 1.1 ps, at 0.6 ps
-of setup at SS (+4.9 ps). ``signoff run --record`` and ``signoff run --release``
-passed on it, with stage balance still pending. It was not built by one ``make
-signoff`` from a clean checkout of one commit, so it is not a release. The committed
-hand-off views are its; release 1.0's are those at tag ``v1.0``.
+Not released. ``main`` carries the database of the eighth sign-off run
+(``runs/2026-12-22-eighth-signoff.rst``). The RTL and the constraints are release
+1.0's. Synthesis keeps the Gram unit's held peak copies as flops of their own
+(four more flops), so sign-off's ``rtl`` check proves every compare point and the
+``[[retimed]]`` entry is gone. The routed floorplan check holds the outline to the
+561 rows frozen at RTL freeze and prints the starting utilization, 54.51% for this
+netlist, as a note. The ECO gives the paths under 8 ps of hold at FF slower twins
+and hold buffers, and a net that the SLVT twin of its driver leaves over the slew
+limit a buffer. Hold at FF ends at 6.0 ps (1.1 ps in the release) and setup at SS
+at 6.8 ps. ``signoff run --record`` passed on it, with stage balance still
+pending. It was not built by one ``make signoff`` from a clean checkout of one
+commit, and ``signoff run --release`` was not run on it, so it is not a release.
+The committed hand-off views are its; release 1.0's are those at tag ``v1.0``.
 
 Release 1.0
 -----------
@@ -74,7 +79,8 @@ These stand in 1.0 and are listed in the README as well.
 * Synthesis merges the peak-bit copy ``u_gram.top_held[3]`` with an equal copy,
   so it is listed under ``[[retimed]]``, and 39 of 42,745 compare points of the
   ``rtl`` check rest on random cycles. 18 of them (``u_gram.gram_offd[107:90]``)
-  never changed there.
+  never changed there. After the release, synthesis keeps the copies apart
+  (``a2988d1``), and the eighth sign-off run proves every compare point.
 * Three mutants survive sign-off's mutant check: the seed-table label (proved
   equivalent by ``make seed-label``), the array's clock-gate test enable (caught by
   the unit bench and the scan flush, which the check does not count), and bit 14 of

@@ -52,7 +52,15 @@ Run                          Commit       Stage         WNS (ps)  TNS (ns)  Hold
 2026-12-21-sixth-signoff     3dbf156      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
 release-1.0                  636d2e6      routed        +5.5      0         +1.1       0         0    18,644      136,004  0.7
 2026-12-22-seventh-signoff   beb93a6      routed        +4.9      0         +7.7       0         0    18,646      136,026  0.7
+2026-12-22-eighth-signoff    a2988d1      placement     -5.1      -0.051    -19.4      0.10      n/a  20,376      127,968  0.1
+2026-12-22-eighth-signoff    a2988d1      clock tree    +10.3     0         +9.9       n/a       n/a  n/a         140,442  0.5
+2026-12-22-eighth-signoff    a2988d1      global route  +9.9      0         +9.4       0         n/a  n/a         140,800  0.5
+2026-12-22-eighth-signoff    2bde14e      routed        +6.8      0         +6.0       0         0    18,606      135,811  0.6
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
+
+The eighth run's routed row has sign-off's figures, from ``signoff run --record``
+at ``2bde14e``, after the ECO of ``242d501`` on the routed database of ``a2988d1``;
+before the ECO, setup read -3.78 ps and hold -0.67 ps.
 
 Synthesis rows give the unplaced WNS with ideal clocks and no wires: (1) mapped
 flat, (2) mapped by module, on the same RTL. The back-end trial ran on the

@@ -8,9 +8,9 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/2026-12-22-seventh-signoff-routed.png" alt="Routed layout" width="360">
+<img src="runs/2026-12-22-eighth-signoff-routed.png" alt="Routed layout" width="360">
 
-The routed block of the seventh sign-off run: register files at the north and south
+The routed block of the eighth sign-off run: register files at the north and south
 edges, the monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -28,80 +28,80 @@ folder gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and
 build repeated the sixth sign-off run byte for byte, from the synthesized netlist
 to the GDS, the SPEF and every committed view.
 
-The seventh sign-off run (`runs/2026-12-22-seventh-signoff.rst`) is the present
-database of `main`: the release's RTL and flow up to the routed database, rebuilt
-from an empty build folder, and an ECO that keeps 7.7 ps of hold at FF in place of
-1.1 ps, for a top that times the block flat. `signoff run --record` on it, at
-`beb93a6`, gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and the
-committed views are its. It was not made by one `make signoff` from a clean
-checkout of one commit (the routed database came from `0b2c386`, whose stages up
-to it are the same), so release 1.0 stays the tagged release, although `signoff
-run --release` on it, at `5fe2aa8`, gave **SIGNOFF PASS** too (30 checks).
+The eighth sign-off run (`runs/2026-12-22-eighth-signoff.rst`) is the present
+database of `main`. Its RTL is the release's. Synthesis now keeps the Gram unit's
+held peak copies as flops of their own, so sign-off's `rtl` check proves every
+compare point, where the release left 39 of 42,745 to random cycles behind a
+`[[retimed]]` entry. The ECO adds a buffer on a net that the SLVT twin of its
+driver leaves over the slew limit. The block was built again from an empty build
+folder. `signoff run --record` on it, at `2bde14e`, gave **SIGNOFF PASS** (29
+checks, the `lock` check among them), and the committed views are its. Its routed
+database comes from `a2988d1` and its ECO from `242d501`, so it was not made by
+one `make signoff` from a clean checkout of one commit, and `signoff run
+--release` was not run on it. Release 1.0 stays the tagged release.
 
 Every project check passes but stage balance, where 1 of 26 stages is short after
 three retimings. It stands in `signoff/pending`, so by the specification's rule
-the design is not signed off as a whole; release 1.0 and the seventh run both
+the design is not signed off as a whole; release 1.0 and the eighth run both
 carry the miss, listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
-record, in 30 minutes, on `2730452` in 11 minutes, on `561b565` in 11 minutes, and on
-`5fe2aa8`, which lands the seventh run, and on `cc9aeea` in 11 minutes each.
-After the release, the ECO stage changed in `2730452`, `3520adb` and `dc83b95`, was
-back to the release's in `561b565`, and changed again in `2b5d244` for the seventh
-run; `beb93a6` renewed the views, and the other commits change records, documents
-and this file.
+record, in 30 minutes, on `2730452`, `561b565`, `5fe2aa8` (the seventh run) and
+`cc9aeea` in 11 minutes each, and on CI_EIGHTH. Since release 1.0 the ECO
+stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the seventh run),
+`54b2df9` and `242d501`, synthesis in `a2988d1` and the routed floorplan check in
+`0108b58`; `beb93a6`, `b029bcc` and `2bde14e` renewed the views, and the other
+commits change records, documents and this file.
 
 ## Targets and results
 
-Figures are from the seventh sign-off run, whose sign-off ran at commit `beb93a6`
-(`runs/2026-12-22-seventh-signoff.rst`), except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
+Figures are from the eighth sign-off run, whose sign-off ran at commit `2bde14e`
+(`runs/2026-12-22-eighth-signoff.rst`), except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
 (`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup +4.9 ps at SS, +241.7 at TT, +309.8 at FF in `func`; +429.3 ps in `shift` |
-| Hold | met at SS, TT and FF in both modes | +7.7 ps at FF, +14.5 at TT, +18.4 at SS (release 1.0: +1.1, +10.9, +18.1) |
-| Port registers | within 47.05 ps of the mean clock arrival | 25.7 ps at SS, 19.6 at FF before any ECO, as in the sixth run (21.7 at TT there); 25.4 and 19.4 after it |
+| Clock | 941 ps at SS, 0.63 V, 100 C | setup +6.8 ps at SS, +253.3 at TT, +297.2 at FF in `func`; +467.3 ps in `shift` |
+| Hold | met at SS, TT and FF in both modes | +6.0 ps at FF, +13.4 at TT, +20.3 at SS (release 1.0: +1.1, +10.9, +18.1) |
+| Port registers | within 47.05 ps of the mean clock arrival | 21.6 ps at SS, 18.3 at TT, 17.4 at FF after the ECO, which swapped no clock cell; `make tree-figures` (295 of the 303 registers) read 21.7 at SS and 16.5 at FF before it and 21.6 and 16.4 after |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
-| Size | about 52,000 placed cells | 125,810 synthesized, 136,026 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes) |
+| Size | about 52,000 placed cells | 125,827 synthesized, 135,811 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes; the specification has the table by unit) |
 | Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.4% routed utilization |
-| Vt mix | SLVT at most 35% of cells | 0.7% |
-| Power | at TT on the workload | 48.3 mW, 19.1 mW of it in the register files (the specification's figures) |
-| IR drop | within 3% a rail | 1.58% on VDD, 2.41% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 720,704 um; DRC and LVS pass |
+| Vt mix | SLVT at most 35% of cells | 0.6% |
+| Power | at TT on the workload | 48.2 mW, 19.1 mW of it in the register files (the specification's figures) |
+| IR drop | within 3% a rail | 1.61% on VDD, 2.57% on VSS |
+| Routing, DRC, LVS | clean | 0 router violations, 724,788 um; DRC and LVS pass |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | 27 of 30, 20 of 20 in control; 99.9% lines, 99.4% branches |
-| Stage balance | 75% to 100% of 913 ps a stage | **miss**: 1 of 26 stages under, `gj_recip_s3` at 450 ps |
+| Stage balance | 75% to 100% of 913 ps a stage | **miss**: 1 of 26 stages under, `gj_recip_s3` at 491 ps |
 | Register fanout | at most 32 loads | 31 |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | late and early views within 6.0 ps (5.97) of the netlist in setup, hold and insertion |
+| Liberty views | port timing as the netlist | late and early views within 6.0 ps (6.00) of the netlist in setup, hold and insertion |
 
 ## Open
 
-* Stage balance. After routing `gj_recip_s3` is 450 ps, under the 685 ps floor.
+* Stage balance. After routing `gj_recip_s3` is 491 ps, under the 685 ps floor.
   It holds the reciprocal's final add and rounding, and it and `gj_s9` together
-  hold 1,175 ps, less than two stages in the window need. Three retimings
+  hold 1,234 ps, less than two stages in the window need. Three retimings
   (`runs/2026-12-21-stage-retiming-3.rst` is the last) brought the other 25 stages
   inside. Balancing this one needs logic from the reciprocal's first two stages,
   whose carry-save rows cost flops that the frozen outline has no room for.
-* Sign-off's `rtl` check proves 42,706 of 42,745 compare points, and the other 39
-  rest on its 20,000 random cycles. Synthesis merges `u_gram.top_held[3]` with an
-  equal copy, because the keep attribute on the copies' always blocks does not
-  reach their flops, so it is listed under `[[retimed]]`, and the 36 registers
-  behind it (`u_gram.gram_offd[107:90]` and `u_gram.gram_s2_sum[12]`) are not
-  proved. The 18 bits of `gram_offd` never changed in those cycles. The other three
-  are overflow flags of the output lanes that the prover left undecided.
-* Hold at FF has 7.7 ps of margin, 0.3 ps short of the 8 ps that the ECO aims at
+* Hold at FF has 6.0 ps of margin, 2.0 ps short of the 8 ps that the ECO aims at
   for a top that times the block flat, which reads hold inside a block 4 to 6 ps
-  worse than the block alone. Release 1.0 has 1.1 ps. The ECO took 254 cells to a
-  slower twin and placed 22 hold buffers; its detailed route stopped twice with
-  DRT-1231 on a scan flop's SE pin (`runs/2026-12-22-hold-margin.rst`) and routed
-  clean once that pin's net was routed anew. Flat timing of a top on this database
-  was not run.
-* Setup at SS has 4.9 ps of margin. Setup before the ECO comes out 17.9 ps below
-  the global-route figure and takes 83 SLVT swaps. On the worst path the launching
-  `SDFHx1` drives 28% more load once routed, at 344 ps of slew, which repair at
-  global route does not see, since it sizes no flops.
+  worse than the block alone (release 1.0 has 1.1 ps, the seventh run 7.7 ps).
+  Repair placed its buffers for +8.02 ps, and the ECO's detailed route, asked to
+  route the nets of four new cells and one scan-enable net, changed the
+  capacitance of 1,650 nets, 106 of them clock nets. The root net of the port
+  registers' sink group (`core_clk_regs`) grew by 2%, and the capture clock of the
+  port registers came 1.8 ps later. Keeping the clock nets out of the ECO's
+  rip-up was not tried. Flat timing of a top on this database was not run.
+* Setup at SS has 6.8 ps of margin, after 54 SLVT swaps in the ECO. The five worst
+  paths end in the first two stages of the Gauss-Jordan lanes.
+* The ECO's own log reads a worst setup slack near -1,000 ps after its hold swaps
+  (-1,053.67 ps here). `tests/eco_slack/run.sh` shows that a full path report in
+  the same session finds +6.94 ps in every path group, and so does the same query
+  once the parasitics are read again: the figure is `report_worst_slack`'s kept
+  value after `swapMaster`, not a path. No edit reads it.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
@@ -153,7 +153,7 @@ committed.
 |---|---|
 | `rtl/` | the RTL, and `rtl/models/` with the register files' simulation models |
 | `model/` | the bit-exact Python model, its tests and the case generator |
-| `tb/`, `tests/` | the top-level testbench, generated cases, unit benches, the reset simulation, the seed-label proof, the scan flush and the views comparison |
+| `tb/`, `tests/` | the top-level testbench, generated cases, unit benches, the reset simulation, the seed-label proof, the scan flush, the views comparison and the probe of the ECO's in-session slack |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the Tcl flow: `flow/lib/` shared procedures, `flow/arklow_mdet/` the block's stages |
 | `scripts/` | the project's own checks and report scripts |
