@@ -1,22 +1,66 @@
 Arklow-MDET release notes
 =========================
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-Not released. ``main`` carries the database of the eighth sign-off run
-(``runs/2026-12-22-eighth-signoff.rst``). The RTL and the constraints are release
-1.0's. Synthesis keeps the Gram unit's held peak copies as flops of their own
-(four more flops), so sign-off's ``rtl`` check proves every compare point and the
-``[[retimed]]`` entry is gone. The routed floorplan check holds the outline to the
-561 rows frozen at RTL freeze and prints the starting utilization, 54.51% for this
-netlist, as a note. The ECO gives the paths under 8 ps of hold at FF slower twins
-and hold buffers, and a net that the SLVT twin of its driver leaves over the slew
-limit a buffer. Hold at FF ends at 6.0 ps (1.1 ps in the release) and setup at SS
-at 6.8 ps. ``signoff run --record`` passed on it, with stage balance still
-pending. It was not built by one ``make signoff`` from a clean checkout of one
-commit, and ``signoff run --release`` was not run on it, so it is not a release.
-The committed hand-off views are its; release 1.0's are those at tag ``v1.0``.
+Release 1.1 is the block at commit ``eb2cbf6``, tagged ``v1.1``. One ``make -j3
+signoff THREADS=12`` built it from a clean checkout with an empty build folder,
+and ``signoff run signoff/arklow_mdet.toml --release`` then ran on the same
+database. The run is recorded in ``runs/release-1.1.rst``, with the stage times
+and the checksums of every hand-off file. It repeated the eighth sign-off run
+(``runs/2026-12-22-eighth-signoff.rst``) byte for byte, and that record has its
+figures, worst paths and layout.
+
+Changes from release 1.0:
+
+* The RTL and the constraints are unchanged, the latencies with them (anchor 250
+  cycles, output offset 1,792 cycles).
+* Synthesis keeps the Gram unit's eight held copies of the peak's top bits as
+  flops of their own, where it had merged four of them with equal copies. The
+  netlist has 13,504 flops (13,500), and sign-off's ``rtl`` check proves every
+  compare point, with no ``[[retimed]]`` entry.
+* The ECO buffers a net that the SLVT twin of its driver leaves over the slew
+  limit, and aims at 8 ps of hold at FF, by slower twins and hold buffers.
+* The routed floorplan check holds the outline to the 561 rows frozen at RTL
+  freeze and reports the present netlist's starting utilization (54.51%) as a note.
+* Every pin, clock arrival, port budget and view differs from release 1.0's, since
+  the block was placed and routed again. The integration notes have the new tables.
+
+Status
+~~~~~~
+
+Both sign-off runs of the release give SIGNOFF PASS with the locked limits and the
+frozen outline. Of the project's own checks every one passes but stage balance:
+``gj_recip_s3`` is 491 ps, under the floor of 75% of the clock period, and it
+stands in ``signoff/pending`` with its cause. By the specification's rule the
+design is therefore not signed off as a whole.
+
+Weaknesses
+~~~~~~~~~~
+
+These stand in 1.1 and are listed in the README as well.
+
+* Hold at FF passes with 6.0 ps of margin (1.1 ps in 1.0). The ECO placed its
+  hold buffers for 8 ps, and its own detailed route moved the port registers'
+  capture clock 1.8 ps later by rerouting clock nets. A top that times the block
+  flat and adds more than 6.0 ps of pessimism at FF reports hold misses inside the
+  block.
+* Setup at SS passes with 6.8 ps of margin, after 54 SLVT swaps in the ECO.
+* The Liberty views fold each input's internal path into one setup and one hold
+  arc, which no derate at the top reaches. The top should time port paths within
+  40 ps of their limits flat.
+* Stage balance misses at one of 26 stages (``gj_recip_s3``, 491 ps).
+* Three mutants survive sign-off's mutant check, as in 1.0.
+* The monitor keep-out is open in the abstract on M1 to M4, but no routing tracks
+  lead to it.
+* The register files have only the kit's typical timing view, and their power is
+  the specification's figure, so power, IR drop and paths through them are
+  estimates.
+* An absent layer reports a SINR of 3.0 rather than 0 when the other layers are
+  strong, as the specification states.
+* The block places 135,811 cells against the requirements' estimate of about
+  52,000. The specification's size table gives the causes.
 
 Release 1.0
 -----------

@@ -56,6 +56,7 @@ release-1.0                  636d2e6      routed        +5.5      0         +1.1
 2026-12-22-eighth-signoff    a2988d1      clock tree    +10.3     0         +9.9       n/a       n/a  n/a         140,442  0.5
 2026-12-22-eighth-signoff    a2988d1      global route  +9.9      0         +9.4       0         n/a  n/a         140,800  0.5
 2026-12-22-eighth-signoff    2bde14e      routed        +6.8      0         +6.0       0         0    18,606      135,811  0.6
+release-1.1                  eb2cbf6      routed        +6.8      0         +6.0       0         0    18,606      135,811  0.6
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 The eighth run's routed row has sign-off's figures, from ``signoff run --record``
@@ -120,6 +121,11 @@ the ECO's 83 SLVT swaps for setup and 18 slower twins for hold (-14.9 ps setup a
 
 Run ``2026-12-21-early-views`` added early Liberty views written from the fifth run's
 final database and has no row, since it changed no database.
+
+Release 1.1 is one ``make signoff`` from a clean checkout of 2bde14e with an empty
+build folder, followed by ``signoff run --release`` at eb2cbf6, which differs only
+in the ``runs/signoff.csv`` that the run itself wrote. Every database it wrote
+equals the eighth run's byte for byte, so it has only the routed row.
 
 Release 1.0 is one ``make signoff`` from a clean checkout of 636d2e6 with an empty
 build folder, followed by ``signoff run --release`` on its database. Every

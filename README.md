@@ -21,28 +21,28 @@ run records in `runs/`.
 
 ## Status
 
-Release 1.0 is commit `636d2e6`, tagged `v1.0` (`runs/release-1.0.rst`). One
-`make -j3 signoff THREADS=12` from a clean checkout of it with an empty build
-folder gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and
-`signoff run --release` on the same database gave **SIGNOFF PASS** as well. The
-build repeated the sixth sign-off run byte for byte, from the synthesized netlist
-to the GDS, the SPEF and every committed view.
+Release 1.1 is commit `eb2cbf6`, tagged `v1.1` (`runs/release-1.1.rst`). One
+`make -j3 signoff THREADS=12` from a clean checkout with an empty build folder
+gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and `signoff run
+--release` on the same database gave **SIGNOFF PASS** as well (30 checks). The
+checkout was `2bde14e`, which differs from `eb2cbf6` only in `runs/signoff.csv`;
+the run's `--record` wrote that file equal to `eb2cbf6`'s before `--release` ran.
+The build repeated the eighth sign-off run byte for byte, from the synthesized
+netlist to the GDS, the SPEF and every committed view. Release 1.0 (`636d2e6`,
+tag `v1.0`, `runs/release-1.0.rst`) is the one before it.
 
-The eighth sign-off run (`runs/2026-12-22-eighth-signoff.rst`) is the present
-database of `main`. Its RTL is the release's. Synthesis now keeps the Gram unit's
-held peak copies as flops of their own, so sign-off's `rtl` check proves every
-compare point, where the release left 39 of 42,745 to random cycles behind a
-`[[retimed]]` entry. The ECO adds a buffer on a net that the SLVT twin of its
-driver leaves over the slew limit. The block was built again from an empty build
-folder. `signoff run --record` on it, at `2bde14e`, gave **SIGNOFF PASS** (29
-checks, the `lock` check among them), and the committed views are its. Its routed
-database comes from `a2988d1` and its ECO from `242d501`, so it was not made by
-one `make signoff` from a clean checkout of one commit, and `signoff run
---release` was not run on it. Release 1.0 stays the tagged release.
+The eighth sign-off run (`runs/2026-12-22-eighth-signoff.rst`) made the database
+that release 1.1 rebuilt, and it is the present database of `main`. Its RTL is
+release 1.0's. Synthesis now keeps the Gram unit's held peak copies as flops of
+their own, so sign-off's `rtl` check proves every compare point, where release
+1.0 left 39 of 42,745 to random cycles behind a `[[retimed]]` entry. The ECO adds
+a buffer on a net that the SLVT twin of its driver leaves over the slew limit.
+Its own sign-off at `2bde14e` gave **SIGNOFF PASS** (29 checks), and the committed
+views are its.
 
 Every project check passes but stage balance, where 1 of 26 stages is short after
 three retimings. It stands in `signoff/pending`, so by the specification's rule
-the design is not signed off as a whole; release 1.0 and the eighth run both
+the design is not signed off as a whole; releases 1.0 and 1.1 both
 carry the miss, listed. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
 record, in 30 minutes, on `2730452`, `561b565`, `5fe2aa8` (the seventh run) and
@@ -55,7 +55,7 @@ commits change records, documents and this file.
 ## Targets and results
 
 Figures are from the eighth sign-off run, whose sign-off ran at commit `2bde14e`
-(`runs/2026-12-22-eighth-signoff.rst`), except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
+(`runs/2026-12-22-eighth-signoff.rst`), which release 1.1 repeated byte for byte, except the four-lane figures, which come from `LANES=4 sh tb/run.sh workload`
 (`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
