@@ -11,6 +11,7 @@
     "rtl/gj_add.v",
     "rtl/gj_array.v",
     "rtl/gj_booth.v",
+    "rtl/gj_carry.v",
     "rtl/gj_cmul.v",
     "rtl/gj_csa_tree.v",
     "rtl/gj_lane.v",

@@ -422,18 +422,33 @@ module gj_recip (
 
     // Stage 3: divide by 2**17, round half to even, clamp to 17 bits. A tie is
     // rounded back down to even by clearing the result's LSB.
+    // The stage holds only this add and the rounding, and with a carry tree it used
+    // about half of the period, under the stage-balance floor. The carry therefore
+    // ripples through the 18 bits, one carry cell a bit. Each carry cell is a module,
+    // which synthesis maps on its own, because ABC given the whole chain rebuilds it
+    // as a shallow tree.
+    wire [16:0] generate3;
+    wire [17:0] propagate3;
+    wire [17:0] carry3;
     wire [17:0] biased3;
     wire [17:0] rounded3;
 
-    gj_add #(
-        .WIDTH(18)
-    ) u_add3 (
-        .a(gj_recip_s2_sum),
-        .b(gj_recip_s2_carry),
-        .carry_in(gj_recip_s2_low_carry),
-        .sum(biased3)
-    );
+    assign generate3 = gj_recip_s2_sum[16:0] & gj_recip_s2_carry[16:0];
+    assign propagate3 = gj_recip_s2_sum ^ gj_recip_s2_carry;
+    assign carry3[0] = gj_recip_s2_low_carry;
 
+    generate
+        for (position = 0; position < 17; position = position + 1) begin : gen_carry
+            gj_carry u_carry (
+                .generate_in(generate3[position]),
+                .propagate_in(propagate3[position]),
+                .carry_in(carry3[position]),
+                .carry_out(carry3[position+1])
+            );
+        end
+    endgenerate
+
+    assign biased3 = propagate3 ^ carry3;
     assign rounded3 = {biased3[17:1], biased3[0] & ~(&gj_recip_s2_tie)};
 
     reg [16:0] gj_recip_s3_r;

@@ -15,6 +15,7 @@ SOURCES := \
 	$(RTL)/gj_smear.v \
 	$(RTL)/gj_add.v \
 	$(RTL)/gj_booth.v \
+	$(RTL)/gj_carry.v \
 	$(RTL)/gj_round.v \
 	$(RTL)/gj_recip.v \
 	ICGx1_ASAP7_75t_R.v
