@@ -82,7 +82,9 @@ stage-balance retiming moved logic between the registers of four units, and that
 RTL synthesized to 125,820 cells, 18,880 um2 in all. The flow's synthesis now
 keeps the Gram unit's eight held copies of the peak's top bits as flops of their
 own, where it had merged four of them with equal copies, so the same RTL
-synthesizes to 125,837 cells (13,504 flops), 18,885 um2 in all.
+synthesizes to 125,837 cells (13,504 flops), 18,885 um2 in all. The reciprocal's
+last add, a ripple-carry add since commit ``4d78c35``, brings that to 125,809
+cells, 18,883 um2 in all.
 
 The table splits that netlist by unit. It is taken from the flow's own
 synthesis, with one report added just before the design is flattened (``make
@@ -99,10 +101,10 @@ Unit                                  Plan estimate   Cells      Flops    Area (
 input stage                           1,500           660        248      100
 sample buffer                         800             625        81       69
 Gram unit                             8,000           21,342     1,912    2,774
-Gauss-Jordan array                    16,000          58,368     6,111    7,474
+Gauss-Jordan array                    16,000          58,340     6,111    7,472
 - four row lanes (``gj_lane``)                        40,932     3,728    5,347
-- reciprocal (``gj_recip``)                           3,723      187      476
-- the rest of the array                               13,713     2,196    1,652
+- reciprocal (``gj_recip``)                           3,622      187      463
+- the rest of the array                               13,786     2,196    1,663
 filter product                        10,000          21,276     2,225    2,957
 anchor control                        1,000           1,212      217      153
 interpolator                          5,000           8,849      1,292    1,163
@@ -110,11 +112,11 @@ equalizer lanes, two                  2,000 each      9,801      572      1,211
 output scheduler                      2,000           2,117      594      310
 ring node and registers               1,200           1,268      248      173
 reset synchronizers, top level                        13         4        2
-standard cells, total                                 125,531    13,504   16,387
+standard cells, total                                 125,503    13,504   16,384
 register files (ten macros)                           10         0        2,477
 ====================================  ==============  =========  =======  ==========
 
-The units add up to 125,531 standard cells, and the flat netlist has 296 more
+The units add up to 125,503 standard cells, and the flat netlist has 296 more
 (21.6 um2). After flattening, ``insbuf`` puts a buffer wherever a named net is a bare copy
 of another: 192 on ``m_axis_eq_tdata`` and 8 on ``ring_out_data``, whose ports
 copy the output registers of their units, 9 on ``scan_out``, and 87 on constant
@@ -358,16 +360,17 @@ iteration. The filter product makes two passes of 64 entries, one entry
 channel-estimate word once a pass.
 
 Each arithmetic stage is meant to use 75% to 100% of the period less the setup
-uncertainty. The reciprocal's third stage falls short, because it holds only the
-final add and rounding of the Newton step. The stages whose contents were moved
-between neighbouring registers hold the following, the latencies staying as
-above.
+uncertainty. The stages whose contents were moved between neighbouring
+registers, or whose adder was chosen for the period, hold the following, the
+latencies staying as above.
 
 ===============  ==================================================================
 Stage            Contents
 ===============  ==================================================================
 ``gram_s3``      the end of the leading-one smear of the held peak and its lead
                  decode, then the rounding of four sums
+``gj_recip_s3``  the Newton step's final 18-bit add, its carry rippling through
+                 one ``gj_carry`` cell a bit, then the rounding and the clamp
 ``gj_s6``        leading-one smear of the difference, its count and the exponent
 ``gj_s7``        the count again from the registered smear, normalizing shift,
                  rounding and saturation
@@ -381,6 +384,15 @@ Stage            Contents
 The interpolator's SINR collection and the register that hands it to the
 output scheduler take one stage register's bits at a time under their enables.
 They are copies and no stage of their own.
+
+The reciprocal's third stage has only the final add and the rounding of the
+Newton step. With a Kogge-Stone adder it used about half of the period (491 ps
+after routing in release 1.1), and none of the reciprocal's three stages has
+logic to spare, because together they hold less than three stages' floor. Its
+add is therefore a ripple-carry add, which also takes fewer cells. Each bit's
+carry is a ``gj_carry`` instance, and synthesis maps every module on its own,
+so ABC cannot rebuild the chain as a tree, as it did in a trial build that gave
+it the whole chain.
 
 An RB's record reaches the output scheduler once the next RB's estimate has
 shown whether it brings an anchor, at ``T0 + 768/LANES + 34``. When the cycle
@@ -552,8 +564,9 @@ The ``v_*`` and ``sinr`` outputs hold from ``done`` until the next one, and a
 ``start`` in the cycle of ``done`` is taken. The array is built from
 ``gj_lane`` (one column of the processing element, fmul then fsub),
 ``gj_cmul``, ``gj_booth`` and ``gj_csa_tree`` (the complex product),
-``gj_add`` (a Kogge-Stone adder), ``gj_smear``, ``gj_lzc`` and ``gj_round``
-(normalization and rounding), and ``gj_recip``:
+``gj_add`` (a Kogge-Stone adder), ``gj_carry`` (one bit's carry of a
+ripple-carry add), ``gj_smear``, ``gj_lzc`` and ``gj_round`` (normalization and
+rounding), and ``gj_recip``:
 
 =======================  ====  =====  ==========================================================
 Port                     Dir   Width  Meaning
