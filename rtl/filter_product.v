@@ -543,6 +543,9 @@ module filter_product (
     reg signed [9:0] larger_high;
     reg signed [9:0] largest_term;
     reg signed [9:0] row_shift [0:3];
+    reg        [3:0] scale_sign;
+    reg signed [9:0] term [0:3];
+    reg signed [9:0] term_next [0:3];
 
     always @(*) begin
         for (int l = 0; l < 4; l = l + 1) begin
@@ -553,8 +556,12 @@ module filter_product (
                 end
             end
         end
-        larger_low = scale_term[1] > scale_term[0] ? scale_term[1] : scale_term[0];
-        larger_high = scale_term[3] > scale_term[2] ? scale_term[3] : scale_term[2];
+        for (int l = 0; l < 4; l = l + 1) begin
+            term[l] = {scale_sign[l], scale_term[l][8:0]};
+            term_next[l] = 10'($signed(row_exp[8*l +: 8])) + 10'($signed({1'b0, bit_length[l]})) - 10'sd15;
+        end
+        larger_low = term[1] > term[0] ? scale_term[1] : scale_term[0];
+        larger_high = term[3] > term[2] ? scale_term[3] : scale_term[2];
         largest_term = larger_high > larger_low ? larger_high : larger_low;
         if (largest_term > 10'sd127) begin
             scale_next = 8'd127;
@@ -569,9 +576,12 @@ module filter_product (
         row_shift[3] = 10'($signed(scale_exp_copy)) - 10'($signed(row_exp[24 +: 8])) + 10'sd14;
     end
 
+    // The compares take the terms' signs from a copy, because they loaded bit 9 of
+    // a term beyond the fanout limit
     always @(posedge gclk) begin
         for (int l = 0; l < 4; l = l + 1) begin
-            scale_term[l] <= 10'($signed(row_exp[8*l +: 8])) + 10'($signed({1'b0, bit_length[l]})) - 10'sd15;
+            scale_term[l] <= term_next[l];
+            scale_sign[l] <= term_next[l][9];
             if (row_shift[l] < 10'sd0) begin
                 scale_shift[l] <= 6'd0;
             end else if (row_shift[l] > 10'sd42) begin

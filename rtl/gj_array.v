@@ -245,6 +245,7 @@ module gj_array (
 
     // Matrix entries {x, im, re}, entry (l, k) at index 4l + k
     wire [16*44-1:0] matrix;
+    wire [15:0]      top_sign;
     wire [4*44-1:0]  products;
     wire [4*44-1:0]  results;
     wire [4*44-1:0]  pivot_value;
@@ -432,7 +433,24 @@ module gj_array (
                 end
             end
 
+            // The row exponent compares take the exponent's sign from a copy, because
+            // with the operand selects they loaded bit 43 beyond the fanout limit
+            reg sign_copy;
+
+            always @(posedge gclk) begin
+                if (load_entry[4*entry + 3]) begin
+                    sign_copy <= raw[43];
+                end else if (elim_entry[4*entry + 3]) begin
+                    sign_copy <= results[44*COL + 43];
+                end else if (write_entry[4*entry + 3]) begin
+                    sign_copy <= products[44*COL + 43];
+                end else if (ROW == COL && pivot_entry[4*ROW + 3]) begin
+                    sign_copy <= pivot_value[44*ROW + 43];
+                end
+            end
+
             assign matrix[44*entry +: 44] = value;
+            assign top_sign[entry] = sign_copy;
         end
     endgenerate
 
@@ -452,8 +470,10 @@ module gj_array (
 
     always @(*) begin
         for (scan = 0; scan < 4; scan = scan + 1) begin
-            row_top[scan] = larger(larger(matrix[44*(4*scan) + 36 +: 8], matrix[44*(4*scan+1) + 36 +: 8]),
-                                   larger(matrix[44*(4*scan+2) + 36 +: 8], matrix[44*(4*scan+3) + 36 +: 8]));
+            row_top[scan] = larger(larger({top_sign[4*scan], matrix[44*(4*scan) + 36 +: 7]},
+                                          {top_sign[4*scan+1], matrix[44*(4*scan+1) + 36 +: 7]}),
+                                   larger({top_sign[4*scan+2], matrix[44*(4*scan+2) + 36 +: 7]},
+                                          {top_sign[4*scan+3], matrix[44*(4*scan+3) + 36 +: 7]}));
         end
     end
 

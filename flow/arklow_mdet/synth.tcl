@@ -50,12 +50,27 @@ select -assert-count 9 {*}$held_copies
 setattr -set keep 1 {*}$held_copies
 setattr -set keep 1 */w:top_held */w:peak_held
 
+# Sign copies of the array's entries
+# Each entry's exponent sign has a copy for the row exponent compares. opt_merge
+# folds equal flops together, and with a keep on the copies alone it removed the
+# entries' own bit 43, so the entries' flops are kept as well.
+set sign_copies {*/w:*sign_copy */w:gen_entry*.value %u %ci1 t:$dff %i}
+select -assert-count 80 {*}$sign_copies
+setattr -set keep 1 {*}$sign_copies
+
 # Register arrays and tables
 # Arrays and case tables are mapped to flops and logic ahead of synth, whose memory
 # passes drop constant bit lanes, widen words and pull registers into table ports.
 # Each of those renames flops away from the RTL, and sign-off's rtl check pairs
 # registers with the RTL by name (592 registers failed it for that reason alone).
 memory_map
+
+# Sign copies of the filter product's scale terms
+# The same holds for the scale terms and the copy of their signs, which only exist as
+# flops once the array is mapped.
+set term_flops {*/w:scale_sign */w:scale_term* %u %ci1 t:$dff %i}
+select -assert-count 5 {*}$term_flops
+setattr -set keep 1 {*}$term_flops
 
 # Generic synthesis
 # Yosys's own generic ABC pass is skipped, because it turns the prefix adders into
