@@ -13,14 +13,17 @@ are final since RTL freeze.
 Every figure here names the run that produced it. Runs are named as in the run
 table. The latest release is 1.1 (run ``release-1.1``), which rebuilt the database
 of run ``2026-12-22-eighth-signoff`` byte for byte, so the figures that name the
-eighth run hold for release 1.1. That is also the present database. It has the
-RTL of release 1.0 (run ``release-1.0``, a byte-for-byte rebuild of run
-``2026-12-21-sixth-signoff``), with synthesis keeping four more flops, placed and
-routed again, and an ECO that leaves 6.0 ps of hold at FF (1.1 ps in release
-1.0). Its pins, clock arrivals and port budgets differ from release 1.0's; the
-tables below are the eighth run's, and release 1.0's are in the views at tag
-``v1.0``. The committed hand-off views, the early Liberty views among them, were
-written from it. Figures that name the sixth run were not measured again (the
+eighth run hold for release 1.1. Release 1.1 has the RTL of release 1.0 (run
+``release-1.0``, a byte-for-byte rebuild of run ``2026-12-21-sixth-signoff``),
+with synthesis keeping four more flops, placed and routed again, and an ECO that
+leaves 6.0 ps of hold at FF (1.1 ps in release 1.0). Its pins, clock arrivals and
+port budgets differ from release 1.0's; the tables below are the eighth run's, and
+release 1.0's are in the views at tag ``v1.0``, release 1.1's at tag ``v1.1``.
+The present database of the main line is not a release. It is that of run
+``2026-12-23-ninth-signoff``, whose reciprocal ends in a ripple-carry add, and the
+committed hand-off views were written from it. Its pins, arrivals and budgets were
+not tabulated here, so a top should take the tables below with the views at tag
+``v1.1``. Figures that name the sixth run were not measured again (the
 grid's construction, the TT mean arrival). Figures from earlier runs name their
 own. Figures that pass through the register files rest on their typical-only
 timing view and are estimates.

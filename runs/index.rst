@@ -57,6 +57,10 @@ release-1.0                  636d2e6      routed        +5.5      0         +1.1
 2026-12-22-eighth-signoff    a2988d1      global route  +9.9      0         +9.4       0         n/a  n/a         140,800  0.5
 2026-12-22-eighth-signoff    2bde14e      routed        +6.8      0         +6.0       0         0    18,606      135,811  0.6
 release-1.1                  eb2cbf6      routed        +6.8      0         +6.0       0         0    18,606      135,811  0.6
+2026-12-23-ninth-signoff     4d78c35      placement     -3.8      -0.046    -19.0      0.10      n/a  20,393      127,987  0.1
+2026-12-23-ninth-signoff     4d78c35      clock tree    +9.5      0         +8.2       n/a       n/a  n/a         140,263  0.5
+2026-12-23-ninth-signoff     4d78c35      global route  +9.3      0         +10.0      0         n/a  n/a         140,537  0.6
+2026-12-23-ninth-signoff     983e662      routed        +11.1     0         +7.4       0         0    18,602      135,565  0.6
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 The eighth run's routed row has sign-off's figures, from ``signoff run --record``
