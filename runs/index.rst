@@ -61,6 +61,10 @@ release-1.1                  eb2cbf6      routed        +6.8      0         +6.0
 2026-12-23-ninth-signoff     4d78c35      clock tree    +9.5      0         +8.2       n/a       n/a  n/a         140,263  0.5
 2026-12-23-ninth-signoff     4d78c35      global route  +9.3      0         +10.0      0         n/a  n/a         140,537  0.6
 2026-12-23-ninth-signoff     983e662      routed        +11.1     0         +7.4       0         0    18,602      135,565  0.6
+2026-12-23-tenth-signoff     cd28dac      placement     -1.5      -0.007    -20.0      0.10      n/a  20,394      128,152  0.1
+2026-12-23-tenth-signoff     cd28dac      clock tree    +10.7     0         +9.5       n/a       n/a  n/a         141,159  0.6
+2026-12-23-tenth-signoff     cd28dac      global route  +6.8      0         +6.1       0         n/a  n/a         141,319  0.6
+2026-12-23-tenth-signoff     391dd88      routed        +6.7      0         +6.2       0         0    18,647      136,329  0.6
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 The eighth run's routed row has sign-off's figures, from ``signoff run --record``

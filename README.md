@@ -8,9 +8,9 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/2026-12-23-ninth-signoff-routed.png" alt="Routed layout" width="360">
+<img src="runs/2026-12-23-tenth-signoff-routed.png" alt="Routed layout" width="360">
 
-The routed block of the ninth sign-off run: register files at the north and south
+The routed block of the tenth sign-off run: register files at the north and south
 edges, the monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -31,92 +31,90 @@ The build repeated the eighth sign-off run byte for byte, from the synthesized
 netlist to the GDS, the SPEF and every committed view. Release 1.0 (`636d2e6`,
 tag `v1.0`, `runs/release-1.0.rst`) is the one before it.
 
-The present database of `main` is the ninth sign-off run's
-(`runs/2026-12-23-ninth-signoff.rst`), which is not a release. Its RTL changes one
-thing since release 1.1. The reciprocal's last stage (`gj_recip_s3`) adds with a
+The present database of `main` is the tenth sign-off run's
+(`runs/2026-12-23-tenth-signoff.rst`), which is not a release. Since release 1.1
+the RTL changed twice. The reciprocal's last stage (`gj_recip_s3`) adds with a
 ripple carry, one `gj_carry` cell a bit, where a Kogge-Stone adder had left it at
-491 ps, under the stage-balance floor (`4d78c35`). One `make -j3 signoff
-THREADS=12` at `4d78c35` from an empty build folder built it, and after the views
-were committed (`983e662`) the own checks and `signoff run --record` ran at that
-commit on the same build folder and gave **SIGNOFF PASS** (29 checks). The
-committed views are its. The eighth run (`runs/2026-12-22-eighth-signoff.rst`)
-made release 1.1's database.
+491 ps, under the stage-balance floor (`4d78c35`, the ninth run,
+`runs/2026-12-23-ninth-signoff.rst`). The ninth run's netlist then loaded the
+exponent sign of two array entries beyond the fanout limit, so the array's
+row-exponent compares and the filter product's exponent compares take the signs
+from copies of their own (`cd28dac`). `make -j3 views THREADS=12` at `cd28dac` from
+an empty build folder built the tenth run's database, and after the views were
+committed (`391dd88`) the own checks and `signoff run --record` ran at that commit
+on the same build folder and gave **SIGNOFF PASS** (29 checks). The committed views
+are its.
 
-Stage balance passes in the ninth run for the first time: all 26 stages lie
-between 713 and 871 ps, and `gj_recip_s3` reads 844 ps. Every other project
-check passes but register fanout. The new netlist loads bit 43 of two array
-entries (`u_gj.gen_entry[6].value[43]` and `[7]`) with 38 and 33 loads, against
-32, because ABC mapped the unchanged array differently. That miss stands in
-`signoff/pending`, so by the specification's rule the design is not signed off as
-a whole. Release 1.1 carries the stage-balance miss instead, and release 1.0 did
-too. CI (`.ci/run`) passed from a clean clone with
+Every project check passes on the tenth run's database, stage balance and
+register fanout among them, and `signoff/pending` is empty. That database was not
+built again by one `make signoff` from a clean checkout of `391dd88`, and
+`signoff run --release` was not run on it, so it is not a release. Release 1.1
+carries the stage-balance miss, and release 1.0 did too. CI (`.ci/run`) passed from a clean clone with
 an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
 record, in 30 minutes, on `2730452`, `561b565`, `5fe2aa8` (the seventh run) and
-`cc9aeea` in 11 minutes each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which lands release 1.1, in 11 minutes, and on `ade1a0a`, which lands the ninth run, in 11 minutes. Since release 1.0 the ECO
+`cc9aeea` in 11 minutes each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which lands release 1.1, in 11 minutes, on `ade1a0a`, which lands the ninth run, in 11 minutes. Since release 1.0 the ECO
 stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the seventh run),
 `54b2df9` and `242d501`, synthesis in `a2988d1` and the routed floorplan check in
 `0108b58`; `beb93a6`, `b029bcc` and `2bde14e` renewed the views, and the other
 commits change records, documents and this file. Since release 1.1 the RTL
-changed in `4d78c35`, and `983e662` renewed the views.
+changed in `4d78c35` and `cd28dac`, synthesis in `cd28dac`, and `983e662` and
+`391dd88` renewed the views.
 
 ## Targets and results
 
-Figures are from the ninth sign-off run, whose sign-off ran at commit `983e662`
-(`runs/2026-12-23-ninth-signoff.rst`), with release 1.1's in parentheses where they
+Figures are from the tenth sign-off run, whose sign-off ran at commit `391dd88`
+(`runs/2026-12-23-tenth-signoff.rst`), with release 1.1's in parentheses where they
 differ, except the four-lane figures, which come from `LANES=4 sh tb/run.sh
 workload` (`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup +11.1 ps at SS, +228.8 at TT, +274.3 at FF in `func`; +409.8 ps in `shift` (1.1: +6.8 at SS) |
-| Hold | met at SS, TT and FF in both modes | +7.4 ps at FF, +14.7 at TT, +26.2 at SS (1.1: +6.0, +13.4, +20.3) |
-| Port registers | within 47.05 ps of the mean clock arrival | 26.1 ps at SS, 24.8 at TT, 24.2 at FF, the furthest being a register-file port register; the ECO swapped no clock cell, and `make tree-figures` (295 of the 303 registers) read 19.8 at SS and 14.6 at FF before it and 19.7 and 14.6 after (1.1: 21.6, 18.3, 17.4) |
+| Clock | 941 ps at SS, 0.63 V, 100 C | setup +6.7 ps at SS, +232.5 at TT, +274.9 at FF in `func`; +460.0 ps in `shift` (1.1: +6.8 at SS) |
+| Hold | met at SS, TT and FF in both modes | +6.2 ps at FF, +14.1 at TT, +20.4 at SS (1.1: +6.0, +13.4, +20.3) |
+| Port registers | within 47.05 ps of the mean clock arrival | 18.6 ps at SS, 16.8 at TT, 15.4 at FF; the ECO swapped no clock cell, and `make tree-figures` (295 of the 303 registers) read 18.7 at SS and 15.4 at FF before it (1.1: 21.6, 18.3, 17.4) |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
-| Size | about 52,000 placed cells | 125,799 synthesized, 135,565 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes; the specification has the table by unit) |
-| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.2% routed utilization |
+| Size | about 52,000 placed cells | 125,976 synthesized, 136,329 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes; the specification has the table by unit) |
+| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.4% routed utilization |
 | Vt mix | SLVT at most 35% of cells | 0.6% |
-| Power | at TT on the workload | 47.9 mW, 19.1 mW of it in the register files (the specification's figures) |
-| IR drop | within 3% a rail | 1.62% on VDD, 2.34% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 705,961 um; DRC and LVS pass |
+| Power | at TT on the workload | 48.3 mW, 19.1 mW of it in the register files (the specification's figures) |
+| IR drop | within 3% a rail | 1.51% on VDD, 2.25% on VSS |
+| Routing, DRC, LVS | clean | 0 router violations, 734,802 um; DRC and LVS pass |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | 27 of 30, 20 of 20 in control; 99.9% lines, 99.4% branches |
-| Stage balance | 75% to 100% of 913 ps a stage | 26 stages from 713 to 871 ps (78% to 95%), `gj_recip_s3` at 844 ps (1.1: **miss**, `gj_recip_s3` at 491 ps) |
-| Register fanout | at most 32 loads | **miss**: `u_gj.gen_entry[6].value[43]` 38 and `u_gj.gen_entry[7].value[43]` 33 (1.1: 31) |
+| Stage balance | 75% to 100% of 913 ps a stage | 26 stages inside the window, `gj_recip_s3` at 850 ps (1.1: **miss**, `gj_recip_s3` at 491 ps) |
+| Register fanout | at most 32 loads | 31 (the ninth run: **miss**, 38) |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | late and early views within 5.74 ps of the netlist in setup, hold and insertion (1.1: 6.00) |
+| Liberty views | port timing as the netlist | late and early views within 5.86 ps of the netlist in setup, hold and insertion (1.1: 6.00) |
 
 ## Open
 
-* Register fanout. In the ninth run's netlist `u_gj.gen_entry[6].value[43]` drives
-  38 loads and `u_gj.gen_entry[7].value[43]` 33, against 32 (entry 6's bit had 9
-  in the eighth run's placed database). Bit 43 is the sign of an entry's exponent, and ABC duplicated the
-  row-exponent compares on it for the most critical endpoint, `gj_s0_y_exp`. The
-  array's RTL did not change, but every module's mapping moves with any change to
-  the design's elaboration. Commit `cd28dac`, on a branch and not merged, gives the
-  compares a copy of each entry's exponent sign and the filter product's compares
-  a copy of its scale terms' signs, after a trial with the first copy alone moved
-  the miss to `u_fp.scale_term[3][9]` (35 loads). Its placed database has no
-  register over 30 loads; it has not been routed or signed off.
+* Register fanout is met only with the copies of `cd28dac`. Every module's ABC
+  mapping moves with any change to the design's elaboration, and the ninth run's
+  netlist loaded two registers with 38 and 33 loads from the same array RTL. The
+  largest register fanout is 31, so a later RTL change can push a register over
+  again; the check after synthesis and placement shows it.
+* The tenth run's database was not rebuilt by one `make signoff` from a clean
+  checkout, and `signoff run --release` was not run on it.
 * The reciprocal's last stage now uses most of its period with a ripple-carry
   add. It read 829 to 913 ps at placement in five builds of the same chain and
-  844 ps after routing, so a build can put it near the top of the window.
-* Hold at FF has 7.4 ps of margin, 0.6 ps short of the 8 ps that the ECO aims at
+  844 and 850 ps after routing, so a build can put it near the top of the window.
+* Hold at FF has 6.2 ps of margin, 1.8 ps short of the 8 ps that the ECO aims at
   for a top that times the block flat, which reads hold inside a block 4 to 6 ps
-  worse than the block alone (release 1.1 has 6.0 ps). Repair placed its buffers
-  for +8.02 ps, and the ECO's detailed route, which reroutes neighbouring nets,
-  clock nets among them, took the rest. Keeping the clock nets out of the ECO's
-  rip-up was not tried. Flat timing of a top on this database was not run.
-* Setup at SS has 11.1 ps of margin, with no SLVT swap in the ECO. Four of the five
-  worst paths load a Gram output into the array's entry 13 through the negation
-  that conjugates it.
+  worse than the block alone. Repair placed its buffers for +8.00 ps, and the
+  ECO's detailed route, which reroutes neighbouring nets, clock nets among them,
+  took the rest. Keeping the clock nets out of the ECO's rip-up was not tried.
+  Flat timing of a top on this database was not run. The tree placed 4,948 hold
+  buffers, 753 more than in the ninth run; the cause was not read.
+* Setup at SS has 6.7 ps of margin, with no SLVT swap in the ECO. The five worst
+  paths end in `gj_s8`, the normalization ahead of the reciprocal.
 * The ECO's own log reads a worst setup slack near -1,000 ps after its hold swaps
-  (-1,006.54 ps in the ninth run). `tests/eco_slack/run.sh`, run on the eighth
+  (-1,062.84 ps in the tenth run). `tests/eco_slack/run.sh`, run on the eighth
   run's database, showed that a full path report in the same session finds the
   slack that sign-off reads in every path group, and so does the same query once
   the parasitics are read again: the figure is `report_worst_slack`'s kept value
   after `swapMaster`, not a path. No edit reads it. The probe was not run on the
-  ninth run's database.
+  ninth or tenth run's database.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
