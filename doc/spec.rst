@@ -84,7 +84,10 @@ keeps the Gram unit's eight held copies of the peak's top bits as flops of their
 own, where it had merged four of them with equal copies, so the same RTL
 synthesizes to 125,837 cells (13,504 flops), 18,885 um2 in all. The reciprocal's
 last add, a ripple-carry add since commit ``4d78c35``, brings that to 125,809
-cells, 18,883 um2 in all.
+cells, 18,883 um2 in all. The table below is that netlist's. Commit ``cd28dac``
+adds 20 flops, copies of exponent signs for the array's and the filter product's
+compares, and synthesizes to 125,986 cells (13,524 flops), 18,891 um2 in all; the
+table was not made again for it.
 
 The table splits that netlist by unit. It is taken from the flow's own
 synthesis, with one report added just before the design is flattened (``make
