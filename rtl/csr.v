@@ -140,11 +140,16 @@ module csr #(
         ack_toggle <= req_sync;
     end
 
+    // The answer words change only in the cycle of an access, with the acknowledge, so
+    // they hold while the ring node synchronizes the toggle and copies them. An access in
+    // a cycle of core reset is answered with status 2 and the request's own data.
     always @(posedge clk) begin
-        if (core_rst) begin
-            resp_status <= RESP_IN_RESET;
-        end else if (access) begin
-            resp_status <= addr_valid ? RESP_DONE : RESP_NO_REGISTER;
+        if (access) begin
+            if (core_rst) begin
+                resp_status <= RESP_IN_RESET;
+            end else begin
+                resp_status <= addr_valid ? RESP_DONE : RESP_NO_REGISTER;
+            end
         end
     end
 
