@@ -134,6 +134,7 @@ ci-function: $(MACRO_VIEWS)
 	sh tests/reset_x/bad_input.sh build/reset_x_bad
 	$(MAKE) seed-label
 	$(MAKE) -C tests/unit/gj run
+	$(MAKE) signoff-gate-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-layout: $(MACRO_VIEWS)

@@ -15,7 +15,7 @@ VIEWS := $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.lef $(BUILD_DIR)/final.v $(BU
     $(VIEW_LIBS) $(VIEW_EARLY_LIBS) $(VIEW_SDCS) $(VIEW_REPORTS)
 export PLACED
 
-.PHONY: power-sources tree-figures view-figures worst-paths scan cts global-route route eco finish build-views views check-views check-views-bad scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff
+.PHONY: power-sources tree-figures view-figures worst-paths scan cts global-route route eco finish build-views views check-views check-views-bad scan-flush scan-flush-broken own-checks $(ROUTED_CHECKS) signoff signoff-gate signoff-gate-bad gate-check-fails gate-check-passes
 
 scan: $(BUILD_DIR)/scanned.odb
 cts: $(BUILD_DIR)/cts.odb
@@ -131,14 +131,17 @@ $(VIEW_SDCS): $(BUILD_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/constraints.stamp
 	    $(OPENROAD) $(FLOW)/constraints.tcl 2>&1 | tee $(BUILD_DIR)/logs/constraints_$*.log
 
 # Stage-balance and fanout reports of the final database. A report is kept whether the
-# check passes or fails, but one without a verdict line means the check did not run.
+# check passes or fails, but one without a verdict line means the check did not run, and
+# a script that exits non-zero without a FAIL verdict has crashed.
 $(VIEW_REPORTS): $(BUILD_DIR)/reports/%.txt: $(BUILD_DIR)/%.stamp
 	mkdir -p $(@D)
-	-CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef \
-	    $(OPENROAD) scripts/$*.tcl > $(BUILD_DIR)/logs/$*_final.log 2>&1
+	@status=0; CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef \
+	    $(OPENROAD) scripts/$*.tcl > $(BUILD_DIR)/logs/$*_final.log 2>&1 || status=$$?; \
 	{ echo "# $(DESIGN), $* on final.odb and final.spef: written by scripts/$*.tcl"; \
-	  grep -vE '^(OpenROAD |Features included|This program is|Components of|\[(INFO|WARNING) )' $(BUILD_DIR)/logs/$*_final.log; } > $@.part
-	grep -qE '^[A-Z]+ (PASS|FAIL)' $@.part
+	  grep -vE '^(OpenROAD |Features included|This program is|Components of|\[(INFO|WARNING) )' $(BUILD_DIR)/logs/$*_final.log; } > $@.part; \
+	grep -qE '^[A-Z]+ (PASS|FAIL)' $@.part || { echo "$*: no verdict line (exit $$status)"; exit 1; }; \
+	if [ $$status -ne 0 ] && ! grep -qE '^[A-Z]+ FAIL' $@.part; then \
+	    echo "$*: exit $$status without a FAIL verdict"; exit 1; fi
 	mv $@.part $@
 
 # GDS
@@ -269,8 +272,36 @@ power-sources: $(BUILD_DIR)/pdn.odb
 	SOURCES_ODB=$< $(OPENROAD) scripts/bump_sources.tcl 2>&1 | sed -n '/^\[power.sources\]/,$$p' > $(BUILD_DIR)/power_sources.toml
 	cat $(BUILD_DIR)/power_sources.toml
 
-# The whole sign-off run is recorded, and runs even when an own check has failed. It
-# builds the views but leaves views/ as committed, so that sign-off compares the two.
+# The whole sign-off run is recorded, and runs even when an own check has failed, so
+# that its report is still written. The target then fails if either did. It builds the
+# views but leaves views/ as committed, so that sign-off compares the two.
+SIGNOFF_CHECKS ?= scan-flush scan-flush-broken own-checks
+SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
+
 signoff: $(VIEWS) $(MACRO_VIEWS)
-	-$(MAKE) -k scan-flush scan-flush-broken own-checks
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN)
+	$(MAKE) signoff-gate
+
+signoff-gate:
+	@checks=0; run=0; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || checks=$$?; \
+	$(SIGNOFF_RUN) || run=$$?; \
+	if [ $$checks -ne 0 ]; then echo "signoff: an own check failed (make exit $$checks)"; fi; \
+	if [ $$run -ne 0 ]; then echo "signoff: the sign-off run failed (exit $$run)"; fi; \
+	[ $$checks -eq 0 ] && [ $$run -eq 0 ]
+
+# The gate must fail when an own check fails although sign-off passes, and pass when
+# both pass. Stand-in targets take the checks' and the run's place.
+signoff-gate-bad:
+	@if $(MAKE) --no-print-directory signoff-gate SIGNOFF_CHECKS=gate-check-fails SIGNOFF_RUN=true; then \
+	    echo "signoff-gate-bad: the gate passed with an own check failing"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff-gate SIGNOFF_CHECKS=gate-check-passes SIGNOFF_RUN=true \
+	    || { echo "signoff-gate-bad: the gate failed with every check passing"; exit 1; }
+	@if $(MAKE) --no-print-directory signoff-gate SIGNOFF_CHECKS=gate-check-passes SIGNOFF_RUN=false; then \
+	    echo "signoff-gate-bad: the gate passed with the sign-off run failing"; exit 1; fi
+	@echo "signoff-gate-bad: the gate failed on each bad input and passed on the good one"
+
+gate-check-fails:
+	@echo "gate-check-fails: a stand-in own check that fails"; exit 1
+
+gate-check-passes:
+	@echo "gate-check-passes: a stand-in own check that passes"

@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 # Outline
 # The die is exactly 3:2 and its height a whole number of rows. The outline was fixed at
 # RTL freeze as the one whose core the frozen netlist's cells and macros filled to 54%
-# (frozen_rows). A later netlist keeps it, and the floorplan check holds its starting
-# utilization to 54%. The row count that 54% alone would give is printed beside it.
+# (frozen_rows). A later netlist keeps it, and the floorplan check prints its starting
+# utilization as a note. The row count that 54% alone would give is printed beside it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

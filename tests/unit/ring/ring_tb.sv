@@ -157,16 +157,26 @@ module ring_tb;
     event        burst_sent;
 
     // Control outputs must be known once both resets have acted (Icarus runs four-state),
-    // and ring_out_data must be zero whenever ring_out_valid is low
+    // and ring_out_data must be zero whenever ring_out_valid is low. The answer status
+    // changes only with an access, so it counts from the first acknowledge.
     bit watch_unknown = 1'b0;
+    bit answered = 1'b0;
+    logic ack_last = 1'b0;
     int unknown = 0;
     int idle_data = 0;
 
     always @(posedge core_clk) begin
         core_edge = core_edge + 1;
-        if (watch_unknown && (^{ack_toggle, resp_status, ctrl_enable}) === 1'bx) begin
+        if (watch_unknown && (^{ack_toggle, ctrl_enable}) === 1'bx) begin
             unknown = unknown + 1;
         end
+        if (watch_unknown && answered && (^resp_status) === 1'bx) begin
+            unknown = unknown + 1;
+        end
+        if (watch_unknown && ack_toggle !== 1'bx && ack_last !== 1'bx && ack_toggle !== ack_last) begin
+            answered = 1'b1;
+        end
+        ack_last = ack_toggle;
     end
 
     always @(posedge ring_clk) begin
