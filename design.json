@@ -76,7 +76,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=start_mid_rb",
-      "+test=enable_clear"
+      "+test=enable_clear",
+      "+test=reset_answer"
     ]
   },
   "spec": "doc/spec.rst",

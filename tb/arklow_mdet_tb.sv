@@ -32,6 +32,16 @@ module arklow_mdet_tb;
   localparam int RaceLeadEarly = 90;
   localparam int RaceLeadLate = 82;
 
+  // Core resets against a register access. The falling edge of rst_n steps
+  // through the 40 ns after the ring edge that samples the request's last
+  // byte, which spans the crossing to the core and the acknowledge's crossing
+  // back.
+  localparam int AnswerSteps = 81;
+  localparam real AnswerStepNs = 0.5;
+  localparam int AnswerResetCycles = 40;
+  localparam logic [31:0] AnswerReadData = 32'h5F5B_47B2;
+  localparam logic [31:0] AnswerWriteData = 32'h6E2D_9A40;
+
   // Play modes of case_player
   localparam int PlayNoOutput = 1;
   localparam int PlayClearUser = 2;
@@ -874,6 +884,123 @@ module arklow_mdet_tb;
                              cleared_lead, kept_lead));
   endtask
 
+  // One access with a core reset falling offset_ns after the ring edge that
+  // samples its last byte; returns the answer's fault, or "" if none
+  task automatic answer_against_reset(input bit write, input real offset_ns, input logic [31:0] id_value,
+                                      output logic [7:0] status, output string fault);
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] register_value;
+    logic [63:0] request;
+    logic [63:0] answer;
+    longint      start;
+    bit          got;
+
+    address = write ? RegCtrl : RegId;
+    data = write ? AnswerWriteData : AnswerReadData;
+    register_value = write ? AnswerWriteData : id_value;
+    request = ring.packet(1, write, address, data);
+    ring.flush("an access against a core reset");
+    fork
+      ring.send_packet(request);
+      begin
+        ring.wait_byte(7);
+        @(posedge ring_clk);
+        #(offset_ns);
+        rst_n = 1'b0;
+        #(AnswerResetCycles * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    ring.receive(answer, start, got, 96);
+
+    status = answer[31:24];
+    fault = "";
+    if (!got)
+      fault = "no answer";
+    else if (answer[7:0] != 8'd0 || answer[23:8] != request[23:8])
+      fault = $sformatf("answer %s has wrong hop, command or address", ring.show(answer));
+    else if (status == StatusDone && answer[63:32] != register_value)
+      fault = $sformatf("status 1 with data %h, expected %h", answer[63:32], register_value);
+    else if (status == StatusInReset && answer[63:32] != data)
+      fault = $sformatf("status 2 with data %h%s, expected the request's %h", answer[63:32],
+                        answer[63:32] == register_value ? " (the register's value)" : "", data);
+    else if (status != StatusDone && status != StatusInReset)
+      fault = $sformatf("status %0d with data %h", status, answer[63:32]);
+  endtask
+
+  // Status 2 must leave the request's data bytes as they were, and status 1
+  // must carry ID's value or the write's own data. The hazard is a reset that
+  // acts after the access but before the ring node copies the answer, which
+  // must not change the status beside the read data.
+  task automatic sweep_answer(input bit write, input logic [31:0] id_value);
+    string       name;
+    string       fault;
+    string       outcome;
+    string       previous;
+    string       first_fault;
+    logic [7:0]  status;
+    real         offset_ns;
+    int          steps;
+    int          done;
+    int          in_reset;
+    int          failed;
+
+    name = write ? "write of CTRL" : "read of ID";
+    steps = 0;
+    done = 0;
+    in_reset = 0;
+    failed = 0;
+    previous = "";
+    first_fault = "";
+    for (int step = 0; step < AnswerSteps; step++) begin
+      offset_ns = step * AnswerStepNs;
+      answer_against_reset(write, offset_ns, id_value, status, fault);
+      steps++;
+      if (fault != "") begin
+        failed++;
+        outcome = {"FAIL ", fault};
+        if (first_fault == "")
+          first_fault = $sformatf("%s step %0d, reset %0.1f ns after the last byte: %s", name, step, offset_ns,
+                                  fault);
+      end else if (status == StatusDone) begin
+        done++;
+        outcome = "status 1";
+      end else begin
+        in_reset++;
+        outcome = "status 2";
+      end
+      if (outcome != previous)
+        $display("%s, reset %0.1f ns after the last byte (step %0d): %s", name, offset_ns, step, outcome);
+      previous = outcome;
+
+      // Restore and settle
+      player.wait_edge(player.next_edge() + 8);
+      write_register(RegCtrl, 32'd1);
+    end
+
+    $display("%s: %0d steps, %0d status 1, %0d status 2, %0d failed", name, steps, done, in_reset, failed);
+    if (failed > 0)
+      report_error($sformatf("%s; %0d of %0d steps failed", first_fault, failed, steps));
+    if (steps == 0 || done == 0 || in_reset == 0)
+      report_error($sformatf("bench: %s sweep gave %0d steps, %0d with status 1 and %0d with status 2", name, steps,
+                             done, in_reset));
+  endtask
+
+  task automatic run_reset_answer();
+    int          lanes;
+    logic [31:0] id_value;
+
+    start_up();
+    player.load("short");
+    check_id(lanes);
+    id_value = {16'hA7D3, 8'd1, 8'(lanes)};
+    sweep_answer(1'b0, id_value);
+    sweep_answer(1'b1, id_value);
+    check_id(lanes);
+    check_register(RegCtrl, 32'd1, "CTRL after the sweeps");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     $display("test %s", test);
@@ -894,6 +1021,8 @@ module arklow_mdet_tb;
         run_start_mid_rb();
       "enable_clear":
         run_enable_clear();
+      "reset_answer":
+        run_reset_answer();
       default:
         fail($sformatf("no test named %s", test));
     endcase

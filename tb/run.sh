@@ -5,7 +5,7 @@
 cd "$(dirname "$0")/.." || exit 2
 out=${TB_OUT:-build/tb}
 period_ns=0.941
-tests=${*:-"workload edges numerics framing core_reset_est core_reset_gj ring_reset registers start_mid_rb enable_clear"}
+tests=${*:-"workload edges numerics framing core_reset_est core_reset_gj ring_reset registers start_mid_rb enable_clear reset_answer"}
 lanes=${LANES:-2}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
