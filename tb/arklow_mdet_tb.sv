@@ -41,6 +41,8 @@ module arklow_mdet_tb;
   localparam int AnswerResetCycles = 40;
   localparam logic [31:0] AnswerReadData = 32'h5F5B_47B2;
   localparam logic [31:0] AnswerWriteData = 32'h6E2D_9A40;
+  localparam real AnswerGuardNs = 0.020;
+  localparam real AnswerMoveNs = 0.3;
 
   // Play modes of case_player
   localparam int PlayNoOutput = 1;
@@ -196,6 +198,33 @@ module arklow_mdet_tb;
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // Rising edges of both clocks
+  longint  core_edges = 0;
+  realtime core_rise = 0.0;
+  realtime core_rise_before = 0.0;
+  realtime ring_rise = 0.0;
+  realtime ring_rise_before = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_rise_before = core_rise;
+    core_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rise_before = ring_rise;
+    ring_rise = $realtime;
+  end
+
+  function automatic bit near_core_edge(input realtime at);
+    real period;
+    real phase;
+
+    period = core_rise - core_rise_before;
+    phase = (at - core_rise) - period * $floor((at - core_rise) / period);
+    return phase < AnswerGuardNs || phase > period - AnswerGuardNs;
+  endfunction
 
   initial begin
     #1;
@@ -884,10 +913,13 @@ module arklow_mdet_tb;
                              cleared_lead, kept_lead));
   endtask
 
-  // One access with a core reset falling offset_ns after the ring edge that
-  // samples its last byte; returns the answer's fault, or "" if none
+  // One access with a core reset falling offset_ns after the ring edge n that
+  // samples its last byte. The ring node toggles the request at ring edge n+2
+  // and the core makes the access at the third core edge after it, which is
+  // answered with status 2 exactly when it comes at or after the reset's edge 3.
   task automatic answer_against_reset(input bit write, input real offset_ns, input logic [31:0] id_value,
-                                      output logic [7:0] status, output string fault);
+                                      output logic [7:0] status, output logic [7:0] expected,
+                                      output int moves, output string fault, output string edges);
     logic [7:0]  address;
     logic [31:0] data;
     logic [31:0] register_value;
@@ -895,24 +927,75 @@ module arklow_mdet_tb;
     logic [63:0] answer;
     longint      start;
     bit          got;
+    realtime     toggle_time;
+    real         fall_ns;
+    longint      toggle_edges;
+    longint      fall_edges;
+    longint      access_edge;
+    longint      reset_edge;
 
     address = write ? RegCtrl : RegId;
     data = write ? AnswerWriteData : AnswerReadData;
     register_value = write ? AnswerWriteData : id_value;
     request = ring.packet(1, write, address, data);
     ring.flush("an access against a core reset");
+    moves = 0;
+    toggle_edges = 0;
+    fall_edges = 0;
+
+    // Bytes go out from the next falling edge, so ring edge n+2 is 11 rising edges on
+    @(negedge ring_clk);
+    toggle_time = ring_rise + 11 * (ring_rise - ring_rise_before);
+    // A toggle within 20 ps of a core edge is ambiguous, so the packet waits one ring cycle
+    while (near_core_edge(toggle_time)) begin
+      @(negedge ring_clk);
+      toggle_time = ring_rise + 11 * (ring_rise - ring_rise_before);
+      moves++;
+    end
+
     fork
       ring.send_packet(request);
       begin
         ring.wait_byte(7);
         @(posedge ring_clk);
-        #(offset_ns);
-        rst_n = 1'b0;
-        #(AnswerResetCycles * period_ns);
-        rst_n = 1'b1;
+        fall_ns = offset_ns;
+        // A fall within 20 ps of a core edge is ambiguous, so it moves 0.3 ns later
+        if (near_core_edge($realtime + fall_ns)) begin
+          fall_ns += AnswerMoveNs;
+          moves++;
+        end
+        fork
+          begin
+            #(fall_ns);
+            rst_n = 1'b0;
+            fall_edges = core_edges;
+            #(AnswerResetCycles * period_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (2)
+              @(posedge ring_clk);
+            toggle_edges = core_edges;
+            if ($realtime - toggle_time > 0.001 || toggle_time - $realtime > 0.001
+                || near_core_edge($realtime))
+              report_error($sformatf("bench: request toggle at %0.3f ns, planned at %0.3f ns", $realtime,
+                                     toggle_time));
+          end
+        join
       end
     join
     ring.receive(answer, start, got, 96);
+
+    // Edge 1 of the reset is the first core edge after the fall
+    access_edge = toggle_edges + 3;
+    reset_edge = fall_edges + 3;
+    expected = access_edge >= reset_edge ? StatusInReset : StatusDone;
+    if (access_edge >= reset_edge)
+      edges = $sformatf("access at edge %0d of the reset", access_edge - reset_edge + 3);
+    else if (access_edge == reset_edge - 1)
+      edges = "access at edge 2 of the reset";
+    else
+      edges = $sformatf("access %0d core edges before edge 3 of the reset", reset_edge - access_edge);
 
     status = answer[31:24];
     fault = "";
@@ -920,58 +1003,82 @@ module arklow_mdet_tb;
       fault = "no answer";
     else if (answer[7:0] != 8'd0 || answer[23:8] != request[23:8])
       fault = $sformatf("answer %s has wrong hop, command or address", ring.show(answer));
-    else if (status == StatusDone && answer[63:32] != register_value)
-      fault = $sformatf("status 1 with data %h, expected %h", answer[63:32], register_value);
-    else if (status == StatusInReset && answer[63:32] != data)
-      fault = $sformatf("status 2 with data %h%s, expected the request's %h", answer[63:32],
-                        answer[63:32] == register_value ? " (the register's value)" : "", data);
     else if (status != StatusDone && status != StatusInReset)
-      fault = $sformatf("status %0d with data %h", status, answer[63:32]);
+      fault = $sformatf("status %0d with data %h, expected status %0d", status, answer[63:32], expected);
+    else begin
+      if (status == StatusDone && answer[63:32] != register_value)
+        fault = $sformatf("status 1 with data %h, expected %h", answer[63:32], register_value);
+      if (status == StatusInReset && answer[63:32] != data)
+        fault = $sformatf("status 2 with data %h, expected the request's %h", answer[63:32], data);
+      if (status == StatusInReset && answer[63:32] != data && answer[63:32] == register_value)
+        fault = $sformatf("status 2 with data %h (the register's value), expected the request's %h",
+                          answer[63:32], data);
+      if (status != expected && fault != "")
+        fault = $sformatf("status %0d, expected status %0d, %s", status, expected, fault);
+      else if (status != expected)
+        fault = $sformatf("status %0d, expected status %0d", status, expected);
+    end
   endtask
 
-  // Status 2 must leave the request's data bytes as they were, and status 1
-  // must carry ID's value or the write's own data. The hazard is a reset that
-  // acts after the access but before the ring node copies the answer, which
-  // must not change the status beside the read data.
+  // Each answer's status must follow the access and reset edges. Status 2
+  // must leave the request's data bytes as they were, and status 1 must carry
+  // ID's value or the write's own data. The hazard is a reset that acts after
+  // the access but before the ring node copies the answer, which must not
+  // change the status beside the read data.
   task automatic sweep_answer(input bit write, input logic [31:0] id_value);
     string       name;
     string       fault;
+    string       edges;
     string       outcome;
     string       previous;
     string       first_fault;
     logic [7:0]  status;
+    logic [7:0]  expected;
     real         offset_ns;
+    int          moves;
+    int          moved;
     int          steps;
     int          done;
     int          in_reset;
+    int          expected_done;
+    int          expected_in_reset;
     int          failed;
 
     name = write ? "write of CTRL" : "read of ID";
     steps = 0;
     done = 0;
     in_reset = 0;
+    expected_done = 0;
+    expected_in_reset = 0;
     failed = 0;
+    moved = 0;
     previous = "";
     first_fault = "";
     for (int step = 0; step < AnswerSteps; step++) begin
       offset_ns = step * AnswerStepNs;
-      answer_against_reset(write, offset_ns, id_value, status, fault);
+      answer_against_reset(write, offset_ns, id_value, status, expected, moves, fault, edges);
       steps++;
+      moved += moves;
+      if (status == StatusDone)
+        done++;
+      else if (status == StatusInReset)
+        in_reset++;
+      if (expected == StatusDone)
+        expected_done++;
+      else
+        expected_in_reset++;
       if (fault != "") begin
         failed++;
         outcome = {"FAIL ", fault};
         if (first_fault == "")
-          first_fault = $sformatf("%s step %0d, reset %0.1f ns after the last byte: %s", name, step, offset_ns,
-                                  fault);
-      end else if (status == StatusDone) begin
-        done++;
-        outcome = "status 1";
+          first_fault = $sformatf("%s step %0d, reset %0.1f ns after the last byte, %s: %s", name, step,
+                                  offset_ns, edges, fault);
       end else begin
-        in_reset++;
-        outcome = "status 2";
+        outcome = $sformatf("status %0d", status);
       end
       if (outcome != previous)
-        $display("%s, reset %0.1f ns after the last byte (step %0d): %s", name, offset_ns, step, outcome);
+        $display("%s, reset %0.1f ns after the last byte (step %0d, %s): %s", name, offset_ns, step, edges,
+                 outcome);
       previous = outcome;
 
       // Restore and settle
@@ -979,12 +1086,14 @@ module arklow_mdet_tb;
       write_register(RegCtrl, 32'd1);
     end
 
-    $display("%s: %0d steps, %0d status 1, %0d status 2, %0d failed", name, steps, done, in_reset, failed);
+    $display("%s: %0d steps, %0d status 1, %0d status 2, %0d failed; expected %0d status 1 and %0d status 2, %s",
+             name, steps, done, in_reset, failed, expected_done, expected_in_reset,
+             $sformatf("%0d moves off a core edge", moved));
     if (failed > 0)
       report_error($sformatf("%s; %0d of %0d steps failed", first_fault, failed, steps));
-    if (steps == 0 || done == 0 || in_reset == 0)
-      report_error($sformatf("bench: %s sweep gave %0d steps, %0d with status 1 and %0d with status 2", name, steps,
-                             done, in_reset));
+    if (steps == 0 || expected_done == 0 || expected_in_reset == 0)
+      report_error($sformatf("bench: %s sweep gave %0d steps, %0d expecting status 1 and %0d status 2", name,
+                             steps, expected_done, expected_in_reset));
   endtask
 
   task automatic run_reset_answer();
