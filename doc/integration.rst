@@ -144,13 +144,18 @@ Resets
 
 Each domain has its own active-low reset. It needs no timing relation to its clock
 at the top, because the block synchronizes it by two flops and uses it
-synchronously, and it acts from the third edge of its own clock. A core reset
-alone (``rst_n``) stops the core and discards what is in flight. The input streams
-are ignored, the output stream is idle, and the ring keeps running and answers
-every core register access with status 2. A ring reset alone (``ring_rst_n``)
-makes the ring node drop the packet that it holds or is receiving and send
-nothing, while the core keeps running. Because the ring passes through every copy,
-a ring reset of one copy stops the whole ring while it lasts. The edge-by-edge
+synchronously, and it acts from the third edge of its own clock. At power-up,
+``rst_n`` is released only after ``ring_rst_n`` has been sampled low by three
+``ring_clk`` edges. Until its reset acts, the ring node runs on its power-up state
+and can hand the core a request made of that state, and this order makes the
+request meet a core in reset. A core out of reset would make it, for example as a
+``CTRL`` write that clears the enable, after which every first RB is refused. A
+core reset alone (``rst_n``) stops the core and discards what is in flight. The
+input streams are ignored, the output stream is idle, and the ring keeps running
+and answers a core register access with status 2. A ring reset alone
+(``ring_rst_n``) makes the ring node drop the packet that it holds or is receiving
+and send nothing, while the core keeps running. Because the ring passes through
+every copy, a ring reset of one copy stops the whole ring while it lasts. The edge-by-edge
 rules, and how each port comes out of reset, are in the *Arklow-MDET interface*
 (Resets).
 

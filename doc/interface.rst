@@ -65,7 +65,8 @@ output offset after that beat                ``896 * 4/LANES``          1,792   
 output beat of subcarrier ``d`` sampled at   the sum of the two above   ``T0 + 32d + 1820``   ``T0 + 16d + 910``
 ===========================================  =========================  ====================  ====================
 
-Both streams are checked, and a fault discards the whole RB:
+Both streams are checked. Every fault sets its framing flag, and most discard
+the whole RB:
 
 =============================================  =========================================
 Fault                                          Result
@@ -77,8 +78,10 @@ beat 31 without ``tlast`` (long)               estimate framing error, RB discar
                                                ``tlast`` or a gap
 sample beat off its ``8/LANES`` spacing,       sample framing error, RB discarded
 ``tlast`` off beat 95, or beat 95 without it
-sample beat 0 without estimate beat 0          sample framing error, RB discarded
-estimate beat 0 without sample beat 0          estimate framing error, RB discarded
+sample beat 0 without estimate beat 0          sample framing error, no RB starts, and
+                                               an RB in progress is kept
+estimate beat 0 without sample beat 0          estimate framing error, no RB starts,
+                                               and an RB in progress is kept
 RB starting less than ``768/LANES`` cycles     both framing errors, RB discarded
 after the previous paired start
 =============================================  =========================================
@@ -86,9 +89,18 @@ after the previous paired start
 A discarded RB produces no output. Its samples still occupy the sample buffer.
 The early-RB check compares the starts of paired RBs only (estimate beat 0 and
 sample beat 0 in one cycle), and an early RB still counts as the previous start
-for the next one. A beat moved or added by a fault never starts an RB. After
-sample beat 95 the sample stream expects a new beat 0, whether or not beat 95
-had ``tlast``.
+for the next one. An estimate burst ends at ``tlast`` or at a gap, and a sample
+stream at ``tlast``, at beat 95 or at a missing beat. The stream's next beat is
+then its beat 0 (for the samples, the next beat that keeps the ``8/LANES``
+spacing), so beats delayed by a fault can pair as an RB start. An estimate beat
+in the cycle after a short burst's ``tlast`` is such a beat 0. The only beats
+that never start an RB are a sample beat off its spacing, the estimate beats
+ignored after a long burst, and those that a core reset's release ignores
+(Resets). For example, at ``LANES`` = 2 with an RB starting at ``T0``,
+estimate beat 4 two cycles late and sample beat 1 missing at ``T0+4``, both
+streams resume at ``T0+6`` with what the block takes as beat 0. It counts an
+early RB there and sets both flags, and a well-formed allocation that starts at
+``T0+389``, 383 cycles after ``T0+6``, is then early and discarded.
 
 An RB interpolates toward the next anchor when its own ``tuser`` was 0 and a
 well-formed estimate burst starts together with a sample beat 0 exactly
@@ -97,11 +109,11 @@ refused. Otherwise it holds its own anchor. An RB with ``tuser`` 0 that holds
 also sets the late-RB flag, and a discarded RB never does. Faults in the next
 RB's sample stream do not change this.
 
-A sample stream ends at ``tlast`` or at beat 95, whichever comes first. A beat
-that comes less than ``8/LANES`` cycles after the previous one is a fault and is
-neither written nor counted, and a missing beat ends the RB at once, so the
-buffer is never written faster than one word every ``8/LANES`` cycles. Pairing
-and early faults only mark the RB, and framing goes on.
+A sample beat that comes less than ``8/LANES`` cycles after the previous one is
+a fault and is neither written nor counted, and a missing beat ends the RB at
+once, so the buffer is never written faster than one word every ``8/LANES``
+cycles. A beat less than ``8/LANES`` cycles after beat 95 sets the sample
+framing flag and discards no RB. Framing goes on after pairing and early faults.
 
 An RB is accepted when it is neither refused nor discarded. An RB continues an
 allocation when the RB before it was accepted with ``tuser`` 0 and this RB is a
@@ -123,13 +135,15 @@ again and reads the enable. Setting the enable needs no rule of its own,
 because framing runs while the enable is 0. An RB in progress was refused at
 its start, and the next RB is accepted as an allocation's first.
 
-A refused RB is still framed. Its faults set the framing flags, its samples are
-written to the sample buffer, and it counts as a start for the early check. It
-writes no channel estimate and makes no anchor, so ``ANCHOR_COUNT`` does not
-advance, and it gives no output and never sets the late-RB flag itself. A
-refused RB never continues an allocation. An accepted RB just before it
-therefore holds its own anchor, and if its ``tuser`` was 0 the refused RB came
-late and the late-RB flag is set.
+An RB makes an anchor when it is paired, neither early nor refused, and its
+estimate burst is well formed, whatever its samples. A refused RB is still
+framed. Its faults set the framing flags, its samples are written to the sample
+buffer, and it counts as a start for the early check. It writes no channel
+estimate and makes no anchor, so ``ANCHOR_COUNT`` does not advance, and it
+gives no output and never sets the late-RB flag itself. A refused RB never
+continues an allocation. An accepted RB just before it therefore holds its own
+anchor, and if its ``tuser`` was 0 the refused RB came late and the late-RB flag
+is set.
 
 Output stream
 -------------
@@ -164,10 +178,16 @@ sampled downstream exactly 3 edges after the edge that sampled the last byte
 in.
 
 The target performs the access in the core domain, then sends the packet on
-with hop count 0 and the status, and for a read the data. With ``core_clk`` at
-its nominal period, the answer's first byte is sampled downstream 7 edges after
-the last byte in, the time for the request to cross to the core and the
-acknowledge to cross back.
+with hop count 0 and the status, and for a read the data. Counting the ring edge
+that samples a packet's last byte as n, the node hands the request to the core
+at ring edge n+2, the core makes the access at the third ``core_clk`` edge after
+that, and the node copies the answer at ring edge n+5. The answer's first byte
+is sampled downstream at ring edge n+7.
+
+The handshake works at any ratio of the two clocks. The 7-edge answer and the
+ring reset's rule for an access in flight (Resets) need both clocks at their
+nominal periods, because both rely on the core making the access within one
+ring period.
 
 ================  ==============================================================
 Status            Meaning
@@ -198,8 +218,9 @@ Address  Name                Access  Reset           Contents
 3        ``SC_COUNT``        RO      0               output beats sent, wrapping
 4        ``ANCHOR_COUNT``    RO      0               anchors written to the filter banks,
                                                      wrapping
-5        ``ANCHOR_LAT``      RC/W    0               largest anchor latency seen, in cycles;
-                                                     a write of any value clears it
+5        ``ANCHOR_LAT``      RW      0               largest anchor latency seen, in cycles.
+                                                     A write of any value clears it, and a
+                                                     read leaves it unchanged.
 =======  ==================  ======  ==============  ==========================================
 
 Addresses 6 to 255 hold no register. A write to a read-only register is
@@ -211,6 +232,13 @@ anchor is the number of cycles from its estimate's beat 31 to the cycle of its
 last filter-bank write. Every anchor has the same latency (*Arklow-MDET
 specification*, Pipeline and latency), so ``ANCHOR_LAT`` reads either 0 or that
 latency.
+
+With each access counted at the core edge that makes it (Register ring), a
+framing flag is seen by an access made 3 or more edges after the edge that
+sampled the faulty beat (or at which a missing beat was due), the late-RB flag
+of an RB that starts at ``T0`` from ``T0 + 768/LANES + 35``, ``ANCHOR_COUNT``
+and ``ANCHOR_LAT`` from 2 edges after the anchor's last filter-bank write
+(``T0 + 283``), and ``SC_COUNT`` from the edge after the output beat's.
 
 When an event sets a flag in the same cycle as a write clears it, the flag
 stays set. A counter that advances in the same cycle as it is read gives the
@@ -229,8 +257,11 @@ Reset             Effect
                   keeps running, and a core register access is answered with
                   status 2.
 ``ring_rst_n``    The ring node drops any packet it holds or is receiving and
-low               sends nothing. The core keeps running. An access already
-                  handed to the core is still made but not answered, and the
+low               sends nothing. The core keeps running. An access is handed
+                  to the core, and made but not answered, when the first
+                  ``ring_clk`` edge that samples ``ring_rst_n`` low comes after
+                  the edge that sampled the packet's last byte. A packet whose
+                  last byte is sampled at or after that edge is dropped. The
                   reset may make the core read ``ID`` once, which has no side
                   effect.
 ================  ===============================================================
@@ -240,8 +271,10 @@ Counting the first ``core_clk`` edge that samples ``rst_n`` low as edge 1,
 input beats sampled at edges 1 and 2 may or may not be taken, which has no
 effect after the reset, and from edge 3 the input streams are ignored. An
 output beat due at edge 2 or 3 may or may not be sent, and from edge 4 the
-output stream is idle. Register accesses that reach the core from edge 3 until
-the reset ends are answered with status 2.
+output stream is idle. An access that the core makes from edge 3 until the
+reset ends is answered with status 2 and the request's own data. One made
+before edge 3 is answered as usual (status 1 with the register's value or the
+write's data), and the reset then returns the registers to their reset values.
 
 Counting the first ``core_clk`` edge that samples ``rst_n`` high as edge 1, an
 input beat can be accepted from edge 3 on, once ``s_axis_est_tvalid`` has been
@@ -255,12 +288,19 @@ lost. A release in the middle of an RB drops the rest of it instead of pairing
 its samples with the next RB's estimate. For example, at ``LANES`` = 2 with RB
 n starting at cycle 0 and edge 3 at cycle 197, sample beats 50 to 95 of RB n
 are ignored, and RB n+1 starts an allocation at cycle 384 with both streams.
+A register access that the core makes at edge 3 or later is made as usual.
 
 Counting the first ``ring_clk`` edge that samples ``ring_rst_n`` low as edge 1,
 ``ring_out_valid`` is low and ``ring_out_data`` zero from edge 4 on. Counting the first ``ring_clk`` edge
 that samples ``ring_rst_n`` high as edge 1, a byte is taken from edge 3 on,
 once ``ring_in_valid`` has been low for one cycle (sampled low at edge 2 or
 later), so a burst that runs through the release is ignored whole.
+
+At power-up, ``rst_n`` must be released only after ``ring_rst_n`` has been
+sampled low by three ``ring_clk`` edges. Until its reset acts, the ring node
+runs on its power-up state and can hand the core a request made of that
+state, which must meet a core in reset. The request that the reset itself
+makes is the read of ``ID`` above.
 
 Shared resources
 ----------------

@@ -57,8 +57,12 @@ These stand in 1.1 and are listed in the README as well.
 * The register files have only the kit's typical timing view, and their power is
   the specification's figure, so power, IR drop and paths through them are
   estimates.
-* An absent layer reports a SINR of 3.0 rather than 0 when the other layers are
-  strong, as the specification states.
+* An absent layer reports a SINR of ``2**(e-8) - 1`` rather than 0 when the Gram
+  exponent ``e`` is 9 or more: 1.0 at ``e`` = 9, 3.0 at ``e`` = 10 and 7.0 at
+  ``e`` = 11. The normalized identity then rounds below the pivot floor of one
+  mantissa LSB. For example, three layers at -2048-2048j on every antenna with the
+  fourth absent give ``e`` = 11 and a SINR of 7.0 (1792 in Q8.8) on the absent
+  layer.
 * The block places 135,811 cells against the requirements' estimate of about
   52,000. The specification's size table gives the causes.
 
@@ -104,8 +108,12 @@ Weaknesses
 
 These stand in 1.0 and are listed in the README as well.
 
-* An absent layer reports a SINR of 3.0 rather than 0 when the other layers are
-  strong, as the specification states.
+* An absent layer reports a SINR of ``2**(e-8) - 1`` rather than 0 when the Gram
+  exponent ``e`` is 9 or more: 1.0 at ``e`` = 9, 3.0 at ``e`` = 10 and 7.0 at
+  ``e`` = 11. The normalized identity then rounds below the pivot floor of one
+  mantissa LSB. For example, three layers at -2048-2048j on every antenna with the
+  fourth absent give ``e`` = 11 and a SINR of 7.0 (1792 in Q8.8) on the absent
+  layer.
 * Hold at FF passes with 1.1 ps of margin, after the ECO's slower twins. A top
   that times the block flat and adds more than that in pessimism at FF reports
   hold misses inside the block (see the integration notes, section "Hold with the

@@ -125,8 +125,11 @@ workload` (`runs/2026-12-21-lanes-at-plan.rst`).
   the seed-table label (proved equivalent by `make seed-label`), the array's clock
   gate test enable (caught by the unit bench and the scan flush, which the check
   does not count), and bit 14 of the anchor-latency maximum, which no input reaches.
-* An absent layer reports a SINR of 3.0 rather than 0 when the other layers are
-  strong, as the specification states.
+* An absent layer reports a SINR of `2**(e-8) - 1` rather than 0 when the Gram
+  exponent `e` is 9 or more: 1.0 at `e` = 9, 3.0 at `e` = 10 and 7.0 at `e` = 11.
+  The normalized identity then rounds below the pivot floor of one mantissa LSB.
+  For example, three layers at -2048-2048j on every antenna with the fourth absent
+  give `e` = 11 and a SINR of 7.0 (1792 in Q8.8) on the absent layer.
 * The register files' power and timing are the specification's figures and the
   kit's typical view, so power, IR drop and paths through them are estimates.
 
