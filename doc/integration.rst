@@ -19,10 +19,10 @@ with synthesis keeping four more flops, placed and routed again, and an ECO that
 leaves 6.0 ps of hold at FF (1.1 ps in release 1.0). Its pins, clock arrivals and
 port budgets differ from release 1.0's; the tables below are the eighth run's, and
 release 1.0's are in the views at tag ``v1.0``, release 1.1's at tag ``v1.1``.
-The present database of the main line is not a release. It is that of run
-``2026-12-23-tenth-signoff``, whose reciprocal ends in a ripple-carry add and
-whose signed compares have copies of their signs, and the committed hand-off
-views were written from it. Its pins, arrivals and budgets were
+The present database of the main line is not a release and is not signed off,
+because one scan chain's last flop misses the port-skew limit. It is that of run
+``2026-12-23-eleventh-signoff``, whose register answer status changes only with
+an access, and the committed hand-off views were written from it. Its pins, arrivals and budgets were
 not tabulated here, so a top should take the tables below with the views at tag
 ``v1.1``. Figures that name the sixth run were not measured again (the
 grid's construction, the TT mean arrival). Figures from earlier runs name their

@@ -41,6 +41,12 @@ Weaknesses
 
 These stand in 1.1 and are listed in the README as well.
 
+* ``make signoff`` exits with success whatever the project's own checks give,
+  so its exit status is sign-off's verdict alone. Read the own checks' lines in
+  its log.
+* A register access that the core makes just before a core reset acts can be
+  answered with status 2 and the register's value, and the answer status can
+  change while the ring node samples it.
 * Hold at FF passes with 6.0 ps of margin (1.1 ps in 1.0). The ECO placed its
   hold buffers for 8 ps, and its own detailed route moved the port registers'
   capture clock 1.8 ps later by rerouting clock nets. A top that times the block
@@ -108,6 +114,12 @@ Weaknesses
 
 These stand in 1.0 and are listed in the README as well.
 
+* ``make signoff`` exits with success whatever the project's own checks give,
+  so its exit status is sign-off's verdict alone. Read the own checks' lines in
+  its log.
+* A register access that the core makes just before a core reset acts can be
+  answered with status 2 and the register's value, and the answer status can
+  change while the ring node samples it.
 * An absent layer reports a SINR of ``2**(e-8) - 1`` rather than 0 when the Gram
   exponent ``e`` is 9 or more: 1.0 at ``e`` = 9, 3.0 at ``e`` = 10 and 7.0 at
   ``e`` = 11. The normalized identity then rounds below the pivot floor of one

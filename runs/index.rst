@@ -65,6 +65,10 @@ release-1.1                  eb2cbf6      routed        +6.8      0         +6.0
 2026-12-23-tenth-signoff     cd28dac      clock tree    +10.7     0         +9.5       n/a       n/a  n/a         141,159  0.6
 2026-12-23-tenth-signoff     cd28dac      global route  +6.8      0         +6.1       0         n/a  n/a         141,319  0.6
 2026-12-23-tenth-signoff     391dd88      routed        +6.7      0         +6.2       0         0    18,647      136,329  0.6
+2026-12-23-eleventh-signoff  7772a43      placement     -3.3      -0.039    -19.8      n/a       n/a  20,372      127,985  0.2
+2026-12-23-eleventh-signoff  7772a43      clock tree    +10.0     0         +8.8       n/a       n/a  n/a         134,846  n/a
+2026-12-23-eleventh-signoff  7772a43      global route  +10.0     0         +8.7       0         n/a  n/a         135,216  n/a
+2026-12-23-eleventh-signoff  9c302dc      routed        +8.9      0         +6.9       0         0    18,554      135,227  0.7
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 The eighth run's routed row has sign-off's figures, from ``signoff run --record``
@@ -152,3 +156,8 @@ rebuilt from an empty build folder, with the ECO for 8 ps of hold at FF (254
 slower twins and 22 hold buffers, routed in a session of their own). Its routed row
 has sign-off's figures, from ``signoff run --record`` at beb93a6, after the ECO;
 before it, setup and hold read as in the sixth run (-14.86 ps and -2.10 ps).
+
+The eleventh run's clock-tree and global-route cells are counted in each stage's
+database without taps, which may differ from how earlier rows were counted. Its
+routed row is sign-off's, which failed on the port skew of one scan chain's last
+flop.

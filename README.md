@@ -8,9 +8,9 @@ leaves as one 192-bit beat of four I/Q symbols and four SINRs. The block is flat
 (top module `arklow_mdet`) in ASAP7 with ten register-file macros, for 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C, and is built with `LANES` = 2.
 
-<img src="runs/2026-12-23-tenth-signoff-routed.png" alt="Routed layout" width="360">
+<img src="runs/2026-12-23-eleventh-signoff-routed.png" alt="Routed layout" width="360">
 
-The routed block of the tenth sign-off run: register files at the north and south
+The routed block of the eleventh sign-off run: register files at the north and south
 edges, the monitor keep-out in the middle region.
 
 The specification is `doc/spec.rst`, the ports, registers and resets are in
@@ -27,65 +27,73 @@ gave **SIGNOFF PASS** (29 checks, the `lock` check among them), and `signoff run
 --release` on the same database gave **SIGNOFF PASS** as well (30 checks). The
 checkout was `2bde14e`, which differs from `eb2cbf6` only in `runs/signoff.csv`;
 the run's `--record` wrote that file equal to `eb2cbf6`'s before `--release` ran.
-The build repeated the eighth sign-off run byte for byte, from the synthesized
-netlist to the GDS, the SPEF and every committed view. Release 1.0 (`636d2e6`,
-tag `v1.0`, `runs/release-1.0.rst`) is the one before it.
+Release 1.0 (`636d2e6`, tag `v1.0`, `runs/release-1.0.rst`) is the one before it.
+In both releases `make signoff` exited with success whatever the project's own
+checks gave, and release 1.1 was built with the stage-balance check failing.
 
-The present database of `main` is the tenth sign-off run's
-(`runs/2026-12-23-tenth-signoff.rst`), which is not a release. Since release 1.1
-the RTL changed twice. The reciprocal's last stage (`gj_recip_s3`) adds with a
-ripple carry, one `gj_carry` cell a bit, where a Kogge-Stone adder had left it at
-491 ps, under the stage-balance floor (`4d78c35`, the ninth run,
-`runs/2026-12-23-ninth-signoff.rst`). The ninth run's netlist then loaded the
-exponent sign of two array entries beyond the fanout limit, so the array's
-row-exponent compares and the filter product's exponent compares take the signs
-from copies of their own (`cd28dac`). `make -j3 views THREADS=12` at `cd28dac` from
-an empty build folder built the tenth run's database, and after the views were
-committed (`391dd88`) the own checks and `signoff run --record` ran at that commit
-on the same build folder and gave **SIGNOFF PASS** (29 checks). The committed views
-are its.
+The present database of `main` is the eleventh sign-off run's
+(`runs/2026-12-23-eleventh-signoff.rst`), and it is **not signed off**: `signoff
+run --record` gave **SIGNOFF FAIL** (28 checks pass, `clocks` fails). The last flop
+of scan chain 0, `u_axis_in.rx_beat[0]`, drives `scan_out[0]`, which sign-off
+times as a port in `func`, and it is clocked 66.9 ps after the mean at SS against
+47.05. The flow balances only the registers on `s_axis_*` and `m_axis_*` paths
+(295 of sign-off's 303), and the scan chains' ends had fallen inside the window
+in earlier runs by chance. The miss stands in `signoff/pending`. Every project
+check passes on this database.
 
-Every project check passes on the tenth run's database, stage balance and
-register fanout among them, and `signoff/pending` is empty. That database was not
-built again by one `make signoff` from a clean checkout of `391dd88`, and
-`signoff run --release` was not run on it, so it is not a release. Release 1.1
-carries the stage-balance miss, and release 1.0 did too. CI (`.ci/run`) passed from a clean clone with
-an empty HOME on `636d2e6` in 24 minutes, on `e0bf484`, which lands the release
-record, in 30 minutes, on `2730452`, `561b565`, `5fe2aa8` (the seventh run) and
-`cc9aeea` in 11 minutes each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which lands release 1.1, in 11 minutes, on `ade1a0a`, which lands the ninth run, in 11 minutes, and on `1fbe333`, which lands the tenth run, in 9 minutes. Since release 1.0 the ECO
-stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the seventh run),
-`54b2df9` and `242d501`, synthesis in `a2988d1` and the routed floorplan check in
-`0108b58`; `beb93a6`, `b029bcc` and `2bde14e` renewed the views, and the other
-commits change records, documents and this file. Since release 1.1 the RTL
-changed in `4d78c35` and `cd28dac`, synthesis in `cd28dac`, and `983e662` and
-`391dd88` renewed the views.
+Since the tenth run the RTL changed once. The register answer status is loaded
+only in the cycle of an access, with status 2 when the core is in reset in that
+cycle, so an answer no longer changes after its acknowledge has toggled (`d072b99`).
+The testbench's `reset_answer` run sweeps a core reset across a read of `ID` and a
+write of `CTRL` and checks each answer's status against the access and reset
+edges; it failed before that change at two and at four lanes and passes after it.
+`make signoff` now fails when any own check fails, after still running sign-off,
+and `make signoff-gate-bad` shows that (`7772a43`). `make -j3 views THREADS=12` at
+`7772a43` from an empty build folder built the database, the views were committed
+(`47ba277`), and after the testbench and document changes were merged (`9c302dc`)
+`make -j3 signoff THREADS=12` ran the own checks and sign-off at that commit on the
+same build folder. The latencies are unchanged. The tenth run
+(`runs/2026-12-23-tenth-signoff.rst`, SIGNOFF PASS at `391dd88`) had the RTL
+before that change.
+
+CI (`.ci/run`) passed from a clean clone with an empty HOME on `636d2e6` in 24
+minutes, on `e0bf484`, which lands the release record, in 30 minutes, on
+`2730452`, `561b565`, `5fe2aa8` (the seventh run) and `cc9aeea` in 11 minutes
+each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which
+lands release 1.1, in 11 minutes, on `ade1a0a`, which lands the ninth run, in 11
+minutes, and on `1fbe333`, which lands the tenth run, in 9 minutes. Since release
+1.0 the ECO stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the
+seventh run), `54b2df9` and `242d501`, synthesis in `a2988d1` and `cd28dac`, and
+the routed floorplan check in `0108b58`. Since release 1.1 the RTL changed in
+`4d78c35`, `cd28dac` and `d072b99`, and `983e662`, `391dd88` and `47ba277` renewed
+the views. The other commits change records, documents, tests and this file.
 
 ## Targets and results
 
-Figures are from the tenth sign-off run, whose sign-off ran at commit `391dd88`
-(`runs/2026-12-23-tenth-signoff.rst`), with release 1.1's in parentheses where they
+Figures are from the eleventh sign-off run, whose sign-off ran at commit `9c302dc`
+(`runs/2026-12-23-eleventh-signoff.rst`), with release 1.1's in parentheses where they
 differ, except the four-lane figures, which come from `LANES=4 sh tb/run.sh
 workload` (`runs/2026-12-21-lanes-at-plan.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | setup +6.7 ps at SS, +232.5 at TT, +274.9 at FF in `func`; +460.0 ps in `shift` (1.1: +6.8 at SS) |
-| Hold | met at SS, TT and FF in both modes | +6.2 ps at FF, +14.1 at TT, +20.4 at SS (1.1: +6.0, +13.4, +20.3) |
-| Port registers | within 47.05 ps of the mean clock arrival | 18.6 ps at SS, 16.8 at TT, 15.4 at FF; the ECO swapped no clock cell, and `make tree-figures` (295 of the 303 registers) read 18.7 at SS and 15.4 at FF before it (1.1: 21.6, 18.3, 17.4) |
+| Clock | 941 ps at SS, 0.63 V, 100 C | setup +8.9 ps at SS, +237.7 at TT, +283.2 at FF in `func`; +419.0 ps in `shift` (1.1: +6.8 at SS) |
+| Hold | met at SS, TT and FF in both modes | +6.9 ps at FF, +14.5 at TT, +16.7 at SS (1.1: +6.0, +13.4, +20.3) |
+| Port registers | within 47.05 ps of the mean clock arrival | **miss**: 66.9 ps at SS, 62.6 at TT, 60.5 at FF at `u_axis_in.rx_beat[0]`, the last flop of scan chain 0; the ECO's report of the 295 registers on `s_axis_*` and `m_axis_*` paths read +24.7 ps at SS at most (1.1: 21.6, 18.3, 17.4) |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
-| Size | about 52,000 placed cells | 125,976 synthesized, 136,329 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes; the specification has the table by unit) |
-| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.4% routed utilization |
-| Vt mix | SLVT at most 35% of cells | 0.6% |
-| Power | at TT on the workload | 48.3 mW, 19.1 mW of it in the register files (the specification's figures) |
-| IR drop | within 3% a rail | 1.51% on VDD, 2.25% on VSS |
-| Routing, DRC, LVS | clean | 0 router violations, 734,802 um; DRC and LVS pass |
+| Size | about 52,000 placed cells | 125,948 synthesized, 135,227 placed (`runs/2026-12-21-size-by-unit.rst` gives the causes; the specification has the table by unit) |
+| Outline | fixed at RTL freeze | die 233.685 x 155.790 um (36,406 um2), 61.1% routed utilization |
+| Vt mix | SLVT at most 35% of cells | 0.7% |
+| Power | at TT on the workload | 48.1 mW, 19.1 mW of it in the register files (the specification's figures) |
+| IR drop | within 3% a rail | 1.71% on VDD, 2.26% on VSS |
+| Routing, DRC, LVS | clean | 0 router violations, 719,982 um; DRC and LVS pass |
 | Mutants, coverage | 85% of 30 and 70% of 20 in control, 90% of lines and branches | 27 of 30, 20 of 20 in control; 99.9% lines, 99.4% branches |
-| Stage balance | 75% to 100% of 913 ps a stage | 26 stages inside the window, `gj_recip_s3` at 850 ps (1.1: **miss**, `gj_recip_s3` at 491 ps) |
+| Stage balance | 75% to 100% of 913 ps a stage | 26 stages inside the window, `gj_recip_s3` at 841 ps (1.1: **miss**, `gj_recip_s3` at 491 ps) |
 | Register fanout | at most 32 loads | 31 (the ninth run: **miss**, 38) |
 | Scan | every chain flushes | 9 chains pass |
-| Liberty views | port timing as the netlist | late and early views within 5.86 ps of the netlist in setup, hold and insertion (1.1: 6.00) |
+| Liberty views | port timing as the netlist | late and early views within 5.99 ps of the netlist in setup, hold and insertion (1.1: 6.00) |
 
 ## Open
 
@@ -94,27 +102,45 @@ workload` (`runs/2026-12-21-lanes-at-plan.rst`).
   netlist loaded two registers with 38 and 33 loads from the same array RTL. The
   largest register fanout is 31, so a later RTL change can push a register over
   again; the check after synthesis and placement shows it.
-* The tenth run's database was not rebuilt by one `make signoff` from a clean
+* Port skew in `func` (`signoff/pending`): the flow's tree balancing
+  (`group_port_registers` in the clock-tree stage) and the ECO's port-clock round
+  take the port registers from `s_axis_*` and `m_axis_*` paths only, while sign-off
+  also counts the first and last flops of the scan chains, whose `scan_in` and
+  `scan_out` ports it times in `func`. The mend is to add the scan ports to those
+  lists, which changes the clock tree; it needs a new layout and was not run.
+* The eleventh run's database was not rebuilt by one `make signoff` from a clean
   checkout, and `signoff run --release` was not run on it.
+* The testbench's write sweep of `reset_answer` cannot see a write that was never
+  made but answered with status 1, because the core reset returns `CTRL` to its
+  reset value. The read sweep has no such gap.
+* The request words that the ring node hands to the core are cleared by a ring
+  reset one ring edge after the request toggles. At the nominal clocks the core
+  has made the access by then, so the words never change while the core samples
+  them, but at a core period above 2.67 ns (a third of the ring period) they could. The *Arklow-MDET
+  interface* (Register ring) states that this rule needs the nominal periods.
 * The reciprocal's last stage now uses most of its period with a ripple-carry
-  add. It read 829 to 913 ps at placement in five builds of the same chain and
-  844 and 850 ps after routing, so a build can put it near the top of the window.
-* Hold at FF has 6.2 ps of margin, 1.8 ps short of the 8 ps that the ECO aims at
+  add. It read 829 to 913 ps at placement in six builds of the same chain and
+  844, 850 and 841 ps after routing, so a build can put it near the top of the window.
+* Hold at FF has 6.9 ps of margin, 1.1 ps short of the 8 ps that the ECO aims at
   for a top that times the block flat, which reads hold inside a block 4 to 6 ps
   worse than the block alone. Repair placed its buffers for +8.00 ps, and the
   ECO's detailed route, which reroutes neighbouring nets, clock nets among them,
   took the rest. Keeping the clock nets out of the ECO's rip-up was not tried.
-  Flat timing of a top on this database was not run. The tree placed 4,948 hold
-  buffers, 753 more than in the ninth run; the cause was not read.
-* Setup at SS has 6.7 ps of margin, with no SLVT swap in the ECO. The five worst
-  paths end in `gj_s8`, the normalization ahead of the reciprocal.
+  Flat timing of a top on this database was not run. The tree placed 3,811 hold
+  buffers in `func`, against 4,948 in the tenth run and 4,195 in the ninth; the
+  cause of the spread was not read.
+* Setup at SS has 8.9 ps of margin after the ECO swapped 36 cells to SLVT (it
+  read -8.7 ps after detailed routing). The five worst paths end in the array's
+  first two stages (`gj_s0`, `gj_s1`).
+* The ECO's detailed route stopped twice with DRT-1231 on nets that no edit had
+  touched, and routed in its third try; the ECO took 73 minutes.
 * The ECO's own log reads a worst setup slack near -1,000 ps after its hold swaps
-  (-1,062.84 ps in the tenth run). `tests/eco_slack/run.sh`, run on the eighth
+  (-1,032.76 ps in the eleventh run). `tests/eco_slack/run.sh`, run on the eighth
   run's database, showed that a full path report in the same session finds the
   slack that sign-off reads in every path group, and so does the same query once
   the parasitics are read again: the figure is `report_worst_slack`'s kept value
   after `swapMaster`, not a path. No edit reads it. The probe was not run on the
-  ninth or tenth run's database.
+  ninth, tenth or eleventh run's database.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
@@ -140,7 +166,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci THREADS=8
 
 It runs the model's tests, the four-state reset simulation, the seed-label proof,
-the unit bench of the Gauss-Jordan array, `signoff run --only
+the unit bench of the Gauss-Jordan array, the bad inputs of the `make signoff`
+gate (`make signoff-gate-bad`), `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through a CI placement with
 `signoff run --early` on it, and the floorplan check, each check with its bad
 input. It takes about 20 minutes.
@@ -150,7 +177,8 @@ input. It takes about 20 minutes.
 rebuilds the block from a clean checkout to GDS and the hand-off views, runs the
 project's own checks (scan flush, stage balance, register fanout, Vt mix, routed
 floorplan, reset simulation, the Liberty views against the netlist), and then
-`signoff run signoff/arklow_mdet.toml --record`. It takes two and a half to four
+`signoff run signoff/arklow_mdet.toml --record`, even when a check has failed. It
+fails when an own check or sign-off fails. It takes two and a half to four
 hours, depending on the machine (the seventh run's stages added up to about two and
 a half), and 40 GB of memory, most of both in detailed routing. `make views` copies the
 hand-off views into `views/` with their manifest, to be committed whenever the
