@@ -61,7 +61,8 @@ minutes, on `e0bf484`, which lands the release record, in 30 minutes, on
 `2730452`, `561b565`, `5fe2aa8` (the seventh run) and `cc9aeea` in 11 minutes
 each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which
 lands release 1.1, in 11 minutes, on `ade1a0a`, which lands the ninth run, in 11
-minutes, and on `1fbe333`, which lands the tenth run, in 9 minutes. Since release
+minutes, on `1fbe333`, which lands the tenth run, in 9 minutes, and on `2b6a3cc`,
+which lands the eleventh run, in 11 minutes. Since release
 1.0 the ECO stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the
 seventh run), `54b2df9` and `242d501`, synthesis in `a2988d1` and `cd28dac`, and
 the routed floorplan check in `0108b58`. Since release 1.1 the RTL changed in
