@@ -19,7 +19,7 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
 }
 
 puts "database: $::env(TREE_ODB)"
-report_port_registers core_clk {s_axis_*} {m_axis_*}
+report_port_registers core_clk $::core_port_inputs $::core_port_outputs
 report_hold_buffers
 # Hold buffers by what they feed
 # A buffer is counted by the pins that its chain of hold buffers ends on: scan inputs,

@@ -37,7 +37,7 @@ set macro_buffers [attach_macro_clocks $detached $clock_buffers]
 # Port registers and register files
 # The port registers of each edge get buffers of their own, and these and the register
 # files' buffers are trimmed to the registers' mean latency.
-set port_buffers [group_port_registers core_clk {s_axis_*} {m_axis_*} $clock_buffers 16]
+set port_buffers [group_port_registers core_clk $::core_port_inputs $::core_port_outputs $clock_buffers 16]
 balance_groups core_clk $clock_buffers [concat $port_buffers $macro_buffers] 10 4
 
 # Scan chains in clock-leaf order
@@ -53,7 +53,7 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 
 puts "clock tree before repair"
-report_port_registers core_clk {s_axis_*} {m_axis_*}
+report_port_registers core_clk $::core_port_inputs $::core_port_outputs
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
@@ -104,7 +104,7 @@ report_hold_buffers
 report_vt_mix
 report_clock_skew -setup
 report_clock_latency
-report_port_registers core_clk {s_axis_*} {m_axis_*}
+report_port_registers core_clk $::core_port_inputs $::core_port_outputs
 report_port_registers ring_clk {ring_in_*} {ring_out_*}
 report_worst_slack -max
 report_tns

@@ -153,8 +153,8 @@ if {$mode eq "func"} {
 # west edge, against sign-off's 47.05 ps), the clock buffers above it take SLVT twins,
 # which keep every wire.
 if {$mode eq "func"} {
-    report_port_registers core_clk {s_axis_*} {m_axis_*}
-    set sped [speed_late_port_clocks core_clk {s_axis_*} {m_axis_*} 40.0 3]
+    report_port_registers core_clk $::core_port_inputs $::core_port_outputs
+    set sped [speed_late_port_clocks core_clk $::core_port_inputs $::core_port_outputs 40.0 3]
     puts "eco: $sped clock buffers swapped to SLVT for port registers"
 }
 

@@ -87,7 +87,7 @@ puts "global route after repair"
 report_hold_buffers
 report_vt_mix
 report_clock_skew -setup
-report_port_registers core_clk {s_axis_*} {m_axis_*}
+report_port_registers core_clk $::core_port_inputs $::core_port_outputs
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -23,7 +23,7 @@ foreach corner {slow fast} {
 # Reports
 report_design_area
 report_clock_skew -setup
-report_port_registers core_clk {s_axis_*} {m_axis_*}
+report_port_registers core_clk $::core_port_inputs $::core_port_outputs
 report_port_registers ring_clk {ring_in_*} {ring_out_*}
 report_worst_slack -max
 report_tns

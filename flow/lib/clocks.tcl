@@ -208,6 +208,12 @@ proc balance_clock_gates {root master rounds} {
     }
 }
 
+# Port registers of core_clk, as sign-off counts them in func
+# The last flop of each core_clk scan chain drives its scan_out port, which func times
+# against core_clk, so it is held to the port-register window like the data ports'.
+set ::core_port_inputs {s_axis_*}
+set ::core_port_outputs {m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+
 # Registers on port paths, by instance name
 proc port_registers {inputs outputs} {
     set names {}

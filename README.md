@@ -39,7 +39,15 @@ times as a port in `func`, and it is clocked 66.9 ps after the mean at SS agains
 47.05. The flow balances only the registers on `s_axis_*` and `m_axis_*` paths
 (295 of sign-off's 303), and the scan chains' ends had fallen inside the window
 in earlier runs by chance. The miss stands in `signoff/pending`. Every project
-check passes on this database.
+check passes on this database. After that run the flow took the eight `core_clk`
+scan outputs into its port-register list, which the clock-tree stage balances and
+the ECO's port-clock round reads. A trial of the clock tree and global route on the
+eleventh run's scanned database put all 303 port registers within 15.8 ps of the
+mean at global route (`runs/2026-12-24-scan-port-registers.rst`). Detailed
+routing, the ECO and sign-off were not run with it, so the database, the figures
+and the committed views are still the eleventh run's, from the flow before that
+change, and a `make signoff` at `main` builds another clock tree whose views the
+`rebuilt` check will hold against the committed ones.
 
 Since the tenth run the RTL changed once. The register answer status is loaded
 only in the cycle of an access, with status 2 when the core is in reset in that
@@ -107,8 +115,9 @@ workload` (`runs/2026-12-21-lanes-at-plan.rst`).
   (`group_port_registers` in the clock-tree stage) and the ECO's port-clock round
   take the port registers from `s_axis_*` and `m_axis_*` paths only, while sign-off
   also counts the first and last flops of the scan chains, whose `scan_in` and
-  `scan_out` ports it times in `func`. The mend is to add the scan ports to those
-  lists, which changes the clock tree; it needs a new layout and was not run.
+  `scan_out` ports it times in `func`. The flow now includes the eight `core_clk`
+  scan outputs, and a trial through global route balanced all 303; the block has
+  not been laid out with it.
 * The eleventh run's database was not rebuilt by one `make signoff` from a clean
   checkout, and `signoff run --release` was not run on it.
 * The testbench's write sweep of `reset_answer` cannot see a write that was never
