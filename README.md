@@ -40,8 +40,8 @@ times as a port in `func`, and it is clocked 66.9 ps after the mean at SS agains
 (295 of sign-off's 303), and the scan chains' ends had fallen inside the window
 in earlier runs by chance. The miss stands in `signoff/pending`. Every project
 check passes on this database. After that run the flow took the eight `core_clk`
-scan outputs into its port-register list, which the clock-tree stage balances and
-the ECO's port-clock round reads. A trial of the clock tree and global route on the
+scan outputs into its port-register list (`1a38a7d`), which the clock-tree stage
+balances and the ECO's port-clock round reads. A trial of the clock tree and global route on the
 eleventh run's scanned database put all 303 port registers within 15.8 ps of the
 mean at global route (`runs/2026-12-24-scan-port-registers.rst`). Detailed
 routing, the ECO and sign-off were not run with it, so the database, the figures
@@ -70,7 +70,8 @@ minutes, on `e0bf484`, which lands the release record, in 30 minutes, on
 each, on `ac75483`, which lands the eighth run, in 10 minutes, on `3b233b2`, which
 lands release 1.1, in 11 minutes, on `ade1a0a`, which lands the ninth run, in 11
 minutes, on `1fbe333`, which lands the tenth run, in 9 minutes, and on `2b6a3cc`,
-which lands the eleventh run, in 11 minutes. Since release
+which lands the eleventh run, in 11 minutes, and on `1a38a7d`, which adds the scan
+outputs to the flow's port registers, in 12 minutes. Since release
 1.0 the ECO stage changed in `2730452`, `3520adb`, `dc83b95`, `2b5d244` (the
 seventh run), `54b2df9` and `242d501`, synthesis in `a2988d1` and `cd28dac`, and
 the routed floorplan check in `0108b58`. Since release 1.1 the RTL changed in
