@@ -105,7 +105,7 @@ report_vt_mix
 report_clock_skew -setup
 report_clock_latency
 report_port_registers core_clk $::core_port_inputs $::core_port_outputs
-report_port_registers ring_clk {ring_in_*} {ring_out_*}
+report_port_registers ring_clk $::ring_port_inputs $::ring_port_outputs
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 report_design_area
 report_clock_skew -setup
 report_port_registers core_clk $::core_port_inputs $::core_port_outputs
-report_port_registers ring_clk {ring_in_*} {ring_out_*}
+report_port_registers ring_clk $::ring_port_inputs $::ring_port_outputs
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -208,11 +208,16 @@ proc balance_clock_gates {root master rounds} {
     }
 }
 
-# Port registers of core_clk, as sign-off counts them in func
-# The last flop of each core_clk scan chain drives its scan_out port, which func times
-# against core_clk, so it is held to the port-register window like the data ports'.
-set ::core_port_inputs {s_axis_*}
+# Port registers of each clock, as sign-off counts them in func and shift together
+# Every register behind a port that a mode times against the clock counts, whatever
+# port it serves: the data ports', the last flop of each scan chain, which drives its
+# scan_out port in both modes, and the first, which takes its scan_in port in shift.
+# The flow's sessions time scan_in to the first flop in func too (a max delay), so
+# these lists find the same registers in either mode.
+set ::core_port_inputs {s_axis_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set ::core_port_outputs {m_axis_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set ::ring_port_inputs {ring_in_* scan_in[8]}
+set ::ring_port_outputs {ring_out_* scan_out[8]}
 
 # Registers on port paths, by instance name
 proc port_registers {inputs outputs} {
