@@ -11,23 +11,28 @@ subcarrier's output leaves 1,792 cycles after its last sample beat. Both figures
 are final since RTL freeze.
 
 Every figure here names the run that produced it. Runs are named as in the run
-table. The latest release is 1.1 (run ``release-1.1``), which rebuilt the database
-of run ``2026-12-22-eighth-signoff`` byte for byte, so the figures that name the
-eighth run hold for release 1.1. Release 1.1 has the RTL of release 1.0 (run
+table. The present database of the main line is that of run
+``2026-12-24-twelfth-signoff``, and the committed hand-off views were written from
+it. It gave SIGNOFF PASS at commit ``7329987`` but is not a release. Its RTL is
+that of run ``2026-12-23-eleventh-signoff``, whose register answer status changes
+only with an access. Its clock tree and ECO balance every port register that
+sign-off counts, the first and last flop of each scan chain among them. The tables
+below are this run's and go with the views of the main line.
+
+The latest release is 1.1 (run ``release-1.1``), which rebuilt the database of run
+``2026-12-22-eighth-signoff`` byte for byte, so the figures that name the eighth
+run hold for release 1.1. Release 1.1 has the RTL of release 1.0 (run
 ``release-1.0``, a byte-for-byte rebuild of run ``2026-12-21-sixth-signoff``),
 with synthesis keeping four more flops, placed and routed again, and an ECO that
-leaves 6.0 ps of hold at FF (1.1 ps in release 1.0). Its pins, clock arrivals and
-port budgets differ from release 1.0's; the tables below are the eighth run's, and
-release 1.0's are in the views at tag ``v1.0``, release 1.1's at tag ``v1.1``.
-The present database of the main line is not a release and is not signed off,
-because one scan chain's last flop misses the port-skew limit. It is that of run
-``2026-12-23-eleventh-signoff``, whose register answer status changes only with
-an access, and the committed hand-off views were written from it. Its pins, arrivals and budgets were
-not tabulated here, so a top should take the tables below with the views at tag
-``v1.1``. Figures that name the sixth run were not measured again (the
-grid's construction, the TT mean arrival). Figures from earlier runs name their
-own. Figures that pass through the register files rest on their typical-only
-timing view and are estimates.
+leaves 6.0 ps of hold at FF (1.1 ps in release 1.0). The pins, clock arrivals and
+port budgets of both releases differ from the tables below. Release 1.1's tables
+are in the views at tag ``v1.1`` (commit ``eb2cbf6``), and these notes at that tag
+give them from the eighth run. Release 1.0's are in the views at tag ``v1.0``
+(commit ``636d2e6``). A top that uses a release must take its tables from there.
+Figures that name an earlier run were not measured again on the twelfth run's
+database, such as the grid's construction and the ring ports' arcs (sixth run) and
+the views' on-chip variation (fourth run). Figures that pass through the register
+files rest on their typical-only timing view and are estimates.
 
 Outline and pins
 ----------------
@@ -44,41 +49,42 @@ Pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east edges and o
 M5 on the north and south edges. Every pin sits on a track of its layer as the kit
 lays them out (pitch 0.048 um, first track 0.012 um from the origin). Positions
 below are measured along the edge from the block's south-west corner, as the
-abstract of run ``2026-12-22-eighth-signoff`` has them. The budgets are those of the
-functional mode unless the table says otherwise. Every input, the clocks included,
-is driven by a ``BUFx4_ASAP7_75t_L`` in the block's SDC, and the outputs carry the
-loads in the table. These are the conditions under which the block was closed, and
-the top's own drivers and loads take their place.
+abstract of run ``2026-12-24-twelfth-signoff`` has them. The abstract is byte for
+byte the eleventh run's. The budgets are those of the functional mode unless the
+table says otherwise. Every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_L`` in the block's SDC, and the outputs carry the loads in the
+table. These are the conditions under which the block was closed, and the top's
+own drivers and loads take their place.
 
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 Ports              Edge   Layer  Pins  Place (um)        Clock       Budget                      Load
 =================  =====  =====  ====  ================  ==========  ==========================  ======
-``s_axis_est_*``   west   M4     51    y 31.3 to 39.7    core_clk    input 380 ps
-``s_axis_rx_*``    west   M4     50    y 31.2 to 40.9    core_clk    input 380 ps
-``rst_n``          west   M4     1     y 35.1            none        at most 941 ps
-``m_axis_eq_*``    east   M4     194   y 56.9 to 124.2   core_clk    output 420 ps               12 fF
-``ring_in_*``      north  M5     9     x 216.3 to 220.6  ring_clk    input 4 ns
-``ring_out_*``     north  M5     9     x 219.4 to 221.5  ring_clk    output 4 ns                 8 fF
-``ring_clk``       north  M5     1     x 213.6
-``ring_rst_n``     north  M5     1     x 220.0           none        at most 8 ns
+``s_axis_est_*``   west   M4     51    y 31.2 to 39.0    core_clk    input 380 ps
+``s_axis_rx_*``    west   M4     50    y 31.4 to 40.8    core_clk    input 380 ps
+``rst_n``          west   M4     1     y 43.7            none        at most 941 ps
+``m_axis_eq_*``    east   M4     194   y 37.5 to 124.2   core_clk    output 420 ps               12 fF
+``ring_in_*``      north  M5     9     x 184.4 to 191.3  ring_clk    input 4 ns
+``ring_out_*``     north  M5     9     x 186.3 to 195.6  ring_clk    output 4 ns                 8 fF
+``ring_clk``       north  M5     1     x 193.8
+``ring_rst_n``     north  M5     1     x 175.9           none        at most 8 ns
 ``core_clk``       south  M5     1     x 20.0
-``scan_en``        south  M5     1     x 12.3            static      0 in func, 1 in shift
-``scan_in[8:0]``   south  M5     9     x 12.4 to 13.2    shift       input 1.5 ns in shift
-``scan_out[8:0]``  south  M5     9     x 11.5 to 12.2,   shift       output 1.5 ns in shift,     8 fF
-                                       and 219.9                     420 ps in func
+``scan_en``        south  M5     1     x 11.9            static      0 in func, 1 in shift
+``scan_in[8:0]``   south  M5     9     x 12.0 to 12.8    shift       input 1.5 ns in shift
+``scan_out[8:0]``  south  M5     9     x 11.5 to 34.1,   shift       output 1.5 ns in shift,     8 fF
+                                       and 153.7                     420 ps in func
 =================  =====  =====  ====  ================  ==========  ==========================  ======
 
 That is 102 pins on the west edge, 194 on the east, 20 on the north and 20 on the
-south. The scan pins lie near the south-west corner, within x 11.5 to 13.2 um,
-except ``scan_out[5]`` at x 219.9 um near the south-east corner. Every budget is
-counted from the block's mean register clock arrival, and its minimum is 0 in
-every case. An input budget of 380 ps means that the data may reach the pin up to
-380 ps after the clock edge at that mean arrival. An output budget of 420 ps means
-that the top needs the data 420 ps before the next edge. The 380 ps input budget
-assumes that the channel estimator abuts the west edge, and the 420 ps output
-budget that the demapper is one block away to the east. The scan budgets of
-chains 0 to 7 count from ``core_clk`` and those of chain 8 from ``ring_clk``. In
-``shift`` the functional ports keep their functional budgets.
+south. The scan pins lie near the south-west corner, within x 11.5 to 34.1 um,
+except ``scan_out[5]`` at x 153.7 um, about two thirds of the way along the south
+edge. Every budget is counted from the block's mean register clock arrival, and
+its minimum is 0 in every case. An input budget of 380 ps means that the data may
+reach the pin up to 380 ps after the clock edge at that mean arrival. An output
+budget of 420 ps means that the top needs the data 420 ps before the next edge.
+The 380 ps input budget assumes that the channel estimator abuts the west edge,
+and the 420 ps output budget that the demapper is one block away to the east. The
+scan budgets of chains 0 to 7 count from ``core_clk`` and those of chain 8 from
+``ring_clk``. In ``shift`` the functional ports keep their functional budgets.
 
 The resets, and the scan inputs in ``func``, are bounded by ``set_max_delay
 -ignore_clock_latency`` to one period of the domain that each enters (941 ps, or
@@ -100,44 +106,48 @@ Corner   Mean arrival at the         Reference register in       Insertion in th
          registers after             ``func``, early and late    view, earliest to latest
          ``core_clk``
 =======  ==========================  ==========================  ============================
-SS       396.0 ps                    366.3 and 425.6 ps          331.1 to 430.9 ps
-TT       319.8 ps (sixth run)        no TT view                  no TT view
-FF       245.1 ps                    227.4 and 262.7 ps          206.4 to 286.0 ps
+SS       405.6 ps                    374.3 and 436.8 ps          356.8 to 467.6 ps
+TT       307.5 ps                    no TT view                  no TT view
+FF       252.4 ps                    233.8 and 271.0 ps          224.4 to 314.2 ps
 =======  ==========================  ==========================  ============================
 
-The figures are from run ``2026-12-22-eighth-signoff`` but for TT, which is the
-sixth run's and was not measured again. The means are those of ``make
-tree-figures`` on the final database. The reference register is the one whose
-arrival sign-off finds nearest the mean. Its arrivals are those written into the
-functional SDC views, with the block's 5% derates, and their midpoint equals the
-mean at SS and FF. The insertion is the rising edge's ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the Liberty views, in nominal delays. It spans every
-register and register file, the gated ones included, so neither end is the mean.
-In ``shift`` the clock gates are open and the reference register changes, to
-372.0 and 429.0 ps at SS and 234.8 and 270.0 ps at FF.
+The figures are from run ``2026-12-24-twelfth-signoff``. The means at SS and FF
+are those of ``make tree-figures`` on the final database, and the mean at TT is
+sign-off's. Sign-off's means at SS and FF agree with those to 0.1 ps. The
+reference register is the one whose arrival sign-off finds nearest the mean. Its
+arrivals are those written into the functional SDC views, with the block's 5%
+derates, and their midpoint equals the mean at SS and FF. The insertion is the
+rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty
+views, in nominal delays. It spans every register and register file, the gated
+ones included, so neither end is the mean. In ``shift`` the clock gates are open
+and the reference register changes, to 382.3 and 436.1 ps at SS and 239.9 and
+277.0 ps at FF.
 
 The clock tree puts the port registers of each edge on groups of their own, so
-those of ``core_clk`` are clocked at most 21.6 ps (SS), 18.3 ps (TT) and 17.4 ps
-(FF) from the mean in run ``2026-12-22-eighth-signoff``, against sign-off's limit
-of 47.05 ps, with no ECO on the clock. ``make tree-figures``, which counts the
-295 port registers of the data ports where sign-off counts 303, read 21.7 ps at SS
-and 16.5 ps at FF before the ECO and 21.6 and 16.4 ps after it. The clock-pin slew is 25.6 ps at TT. The block was closed with
-``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge, so the top
-should deliver an edge at least as sharp. The clock pins load the top
-with 12.2 fF (``core_clk``) and 5.0 fF (``ring_clk``) at SS in the Liberty views of
-run ``2026-12-22-eighth-signoff`` (11.7 and 4.3 fF in the early views).
+those of ``core_clk`` are clocked at most 32.6 ps (SS), 29.3 ps (TT) and 26.9 ps
+(FF) from the mean in run ``2026-12-24-twelfth-signoff``, against sign-off's limit
+of 47.05 ps, with no ECO on the clock. The furthest is the register of
+``m_axis_eq_tdata[8]``, late. Sign-off counts 303 port registers in ``func`` and
+311 in ``shift``, where the first flop of each chain joins them. ``make
+tree-figures`` counts the 311 and read 32.7 ps at SS and 26.9 ps at FF before the
+ECO and 32.6 and 26.9 ps after it. The clock-pin slew is 23.9 ps at TT. The block
+was closed with ``core_clk`` driven by a ``BUFx4_ASAP7_75t_L`` from an ideal edge,
+so the top should deliver an edge at least as sharp. The clock pins load the top
+with 10.0 fF (``core_clk``) and 4.2 fF (``ring_clk``) at SS in the Liberty views
+of run ``2026-12-24-twelfth-signoff`` (9.5 and 3.6 fF in the early views).
 
 ``ring_clk`` is asynchronous to ``core_clk``. Its reference register is clocked
-78.2 and 91.9 ps after the pin at SS and 47.8 and 55.7 ps at FF, and the Liberty
-views give an insertion of 68.3 to 76.0 ps at SS and 43.5 to 48.9 ps at FF (run
-``2026-12-22-eighth-signoff``). No port of the block is timed against both clocks,
-and every crossing between them is inside the block. A register access crosses by
-a handshake. The ring node holds the request words steady and toggles a request bit,
-which the core samples through a two-flop synchronizer (``sync_2ff``), and the
-core answers the same way with its own toggle and held answer words. The block's
-SDC bounds every path between the clocks to one core period with ``set_max_delay
--ignore_clock_latency`` and drops their hold checks. A top that times the block
-flat must keep these exceptions, which the SDC views carry.
+62.6 and 75.5 ps after the pin at SS and 38.3 and 45.6 ps at FF, and the Liberty
+views give an insertion of 54.1 to 60.6 ps at SS and 34.3 to 38.7 ps at FF (run
+``2026-12-24-twelfth-signoff``). No port of the block is timed against both
+clocks, and every crossing between them is inside the block. A register access
+crosses by a handshake. The ring node holds the request words steady and toggles a
+request bit, which the core samples through a two-flop synchronizer
+(``sync_2ff``), and the core answers the same way with its own toggle and held
+answer words. The block's SDC bounds every path between the clocks to one core
+period with ``set_max_delay -ignore_clock_latency`` and drops their hold checks. A
+top that times the block flat must keep these exceptions, which the SDC views
+carry.
 
 Resets
 ~~~~~~
@@ -178,15 +188,16 @@ Scan
 
 Full scan uses the kit's mux scan flop, with nine chains that never mix the
 clocks, so no chain needs a lockup latch. The lengths are those of the final
-netlist of run ``2026-12-22-eighth-signoff``, as its scan flush counted them
-(13,504 flops in all):
+netlist of run ``2026-12-24-twelfth-signoff``, as its scan flush counted them
+(13,524 flops in all):
 
-=======  ============  ==========  ================================
-Chain    Clock         Flops       Ports
-=======  ============  ==========  ================================
-0 to 7   ``core_clk``  1,672       ``scan_in[7:0]``, ``scan_out[7:0]``
-8        ``ring_clk``  128         ``scan_in[8]``, ``scan_out[8]``
-=======  ============  ==========  ================================
+==========  ============  ==========  ================================
+Chain       Clock         Flops       Ports
+==========  ============  ==========  ================================
+0, 2, 4, 6  ``core_clk``  1,674       ``scan_in[n]``, ``scan_out[n]``
+1, 3, 5, 7  ``core_clk``  1,675       ``scan_in[n]``, ``scan_out[n]``
+8           ``ring_clk``  128         ``scan_in[8]``, ``scan_out[8]``
+==========  ============  ==========  ================================
 
 Chains shift at 200 MHz. In ``shift`` both clocks run at 5 ns from their own pins,
 ``scan_en`` is 1, every scan flop takes its scan input and every clock gate is
@@ -194,11 +205,19 @@ open. The setup uncertainty is 28 ps, the hold uncertainty 8 ps and the derates
 5%, as in ``func``. The scan inputs and outputs have 1.5 ns budgets against the
 mean arrival of their own chain's clock, ``scan_en`` has a 1.5 ns input budget,
 and the functional ports and the resets keep their functional constraints. A load
-of a core chain takes 1,672 shifts, or 8.4 us. The scan flop has only an inverted
-output, so every chain stage inverts. In run ``2026-12-22-eighth-signoff`` shift
-setup passes by 467.3 ps (SS), 608.4 ps (TT) and 687.2 ps (FF), shift hold by
-20.3, 13.4 and 6.0 ps, and the scan flush passes through all nine chains of the
-final netlist.
+of the longest core chain takes 1,675 shifts, or 8.4 us. The scan flop has only an
+inverted output, so every chain stage inverts. In run
+``2026-12-24-twelfth-signoff`` shift setup passes by 423.6 ps (SS), 576.6 ps (TT)
+and 662.6 ps (FF), and shift hold by 24.0, 13.7 and 7.5 ps, and the scan flush
+passes through all nine chains of the final netlist.
+
+The flush simulates the kit's cell models, which have no delays, and gives the
+scan flops 50 ps of clock-to-output delay. Without it a clock edge ripples down the
+clock tree in zero time, and a flop on a deeper branch than the one before it in
+its chain can take that flop's new output at the same edge. On that run's netlist
+chain 7 lost a stage so, though it matches the stitching listing flop for flop. A
+top that flushes the chains in a zero-delay simulation of its own netlist should
+give the flops such a delay too.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times its
 switching, and no mode constrains a capture cycle. The project's own scan check is
@@ -247,14 +266,15 @@ the ``VDD`` rows. Within one copy that gives 24 ``VDD`` bumps (centred at x =
 17.16 + 40i, y = 10.15 + 40j um) and 18 ``VSS`` bumps (x = 7.16 + 40i, y = 30.15 +
 40j um), since only three ``VSS`` rows fit the height.
 ``scripts/bump_sources.tcl`` writes these points into the sign-off configuration
-from the grid (``make power-sources``). Run ``2026-12-22-eighth-signoff`` read a
-static drop of 1.61% on ``VDD`` and 2.57% on ``VSS`` (18.0 mV), with the register
-files at the specification's power (1.58% and 2.41% in the sixth run).
+from the grid (``make power-sources``). Run ``2026-12-24-twelfth-signoff`` read a
+static drop of 1.53% on ``VDD`` (10.7 mV) and 2.28% on ``VSS`` (16.0 mV), with the
+register files at the specification's power (1.61% and 2.57% in the eighth run,
+which release 1.1 keeps).
 
 The specification's limit of 3% a rail covers the whole supply path, and the drops
-of the levels add. The block takes 1.61% on ``VDD`` and 2.57% on ``VSS``, which
-leaves the bumps, the package and the top's own grid 1.39% on ``VDD`` and 0.43% on
-``VSS`` (about 2.7 mV). The ``VSS`` share is the tight one. A top that puts the
+of the levels add. The block takes 1.53% on ``VDD`` and 2.28% on ``VSS``, which
+leaves the bumps, the package and the top's own grid 1.47% on ``VDD`` and 0.72% on
+``VSS`` (about 5.0 mV). The ``VSS`` share is the tight one. A top that puts the
 bumps elsewhere along the straps, or fewer of them over a copy, must read the
 block's drop again. The first grid trial of run ``2026-12-20-second-signoff`` read
 4.27% on ``VDD`` and 6.45% on ``VSS`` with the kit's placeholder register-file
@@ -293,7 +313,8 @@ repository holds no netlist, SPEF or GDS. Each of them comes out byte for byte t
 same from the same database, so ``views/manifest.txt`` identifies it by size and
 SHA-256. The manifest also names the generator of every view, the commit whose
 scripts wrote them and the hash of ``final.odb``. The committed views, the early
-Liberty views among them, are those of run ``2026-12-22-eighth-signoff``.
+Liberty views among them, are those of run ``2026-12-24-twelfth-signoff``, written
+by the scripts of commit ``c64b957``.
 
 =======================================  =========  =============================================
 File                                     Kept       Contents
@@ -332,21 +353,21 @@ is nearest the mean (``-reference_pin``, found by sign-off's ``at_mean_arrival``
 That register is inside the block, so the SDC views state each budget against the
 clock port with the register's arrival at that corner added, the late arrival to a
 ``-max`` delay and the early one to a ``-min`` delay, as STA takes them. From the
-views of run ``2026-12-22-eighth-signoff``:
+views of run ``2026-12-24-twelfth-signoff``:
 
 =================================  ===============  ===============  ===============  ===============
 Port, delay in ps (max / min)      func SS          func FF          shift SS         shift FF
 =================================  ===============  ===============  ===============  ===============
-``s_axis_*`` input                 805.6 / 366.3    642.7 / 227.4    809.0 / 372.0    650.0 / 234.8
-``m_axis_*`` output                -5.6 / -366.3    157.3 / -227.4   -9.0 / -372.0    150.0 / -234.8
-``ring_in_*`` input                4091.9 / 78.2    4055.7 / 47.8    4091.9 / 78.2    4055.7 / 47.8
-``ring_out_*`` output              3908.1 / -78.2   3944.3 / -47.8   3908.1 / -78.2   3944.3 / -47.8
-``scan_in[7:0]`` input             bound only       bound only       1929.0 / 372.0   1770.0 / 234.8
-``scan_out[7:0]`` output           -5.6 / -366.3    157.3 / -227.4   1071.0 / -372.0  1230.0 / -234.8
+``s_axis_*`` input                 816.8 / 374.3    651.0 / 233.8    816.1 / 382.3    657.0 / 239.9
+``m_axis_*`` output                -16.8 / -374.3   149.0 / -233.8   -16.1 / -382.3   143.0 / -239.9
+``ring_in_*`` input                4075.5 / 62.6    4045.6 / 38.3    4075.5 / 62.6    4045.6 / 38.3
+``ring_out_*`` output              3924.5 / -62.6   3954.4 / -38.3   3924.5 / -62.6   3954.4 / -38.3
+``scan_in[7:0]`` input             bound only       bound only       1936.1 / 382.3   1777.0 / 239.9
+``scan_out[7:0]`` output           -16.8 / -374.3   149.0 / -233.8   1063.9 / -382.3  1223.0 / -239.9
 =================================  ===============  ===============  ===============  ===============
 
-The 380 ps input budget at SS in ``func`` is thus 805.6 ps after the edge at
-``core_clk``, because the reference register is clocked 425.6 ps after it. There
+The 380 ps input budget at SS in ``func`` is thus 816.8 ps after the edge at
+``core_clk``, because the reference register is clocked 436.8 ps after it. There
 is no TT view.
 
 Liberty views
@@ -361,7 +382,8 @@ tables. The views carry the setup and hold arcs of the inputs against ``core_clk
 and ``ring_clk``, with the internal path and the clock insertion folded in, one
 clock-to-output arc for each output edge, the pin capacitances, and the insertion
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pins. Their
-``area`` (21,081 um2 in run ``2026-12-22-eighth-signoff``) is that of the cells, not of the outline.
+``area`` (21,056 um2 in run ``2026-12-24-twelfth-signoff``) is that of the cells,
+not of the outline.
 
 ``write_timing_model`` writes late paths alone, and OpenSTA times early paths
 with each pin's capacitance at the low end of the range that the kit's cell views
@@ -375,25 +397,25 @@ clock-to-output arcs and pin capacitances, and the top reads it for early paths:
    read_liberty -max views/arklow_mdet_SS.lib
    read_liberty -min views/arklow_mdet_SS_early.lib
 
-``make check-views`` times a wrapper around each pair of Liberty views, and the block's own
-netlist with its SPEF, under the committed functional SDC view of that corner with
-its derates taken off, since the views carry nominal delays. It compares every
-port's setup and hold slack and each clock's insertion, which must agree within
-9.4 ps (1% of the core period). On the final database of run
-``2026-12-22-eighth-signoff``, with its committed views, the largest differences
-were +6.00 ps in setup and -5.87 ps in hold, both at ``scan_out[8]``, and -5.43 ps
-in insertion, at SS:
+``make check-views`` times a wrapper around each pair of Liberty views, and the
+block's own netlist with its SPEF, under the committed functional SDC view of that
+corner with its derates taken off, since the views carry nominal delays. It
+compares every port's setup and hold slack and each clock's insertion, which must
+agree within 9.4 ps (1% of the core period). On the final database of run
+``2026-12-24-twelfth-signoff``, with its committed views, the largest differences
+were +6.00 ps in setup at ``ring_out_data[1]``, -5.64 ps in hold at
+``scan_out[8]`` and -5.47 ps in the insertion of ``ring_clk``, all at SS:
 
 =================================  ==============  ==============
 Figure, Liberty less netlist       SS              FF
 =================================  ==============  ==============
-setup, inputs                      -1.9 to +4.1    -0.4 to +3.4
-setup, outputs                     +1.8 to +6.0    -0.9 to +2.3
-hold, inputs                       -4.4 to +2.1    -3.8 to +0.1
-hold, ``m_axis_*``                 -3.5 to -2.2    -0.4 to +0.6
-hold, ``ring_out_*``               -5.8 to -5.7    -2.3 to -2.2
-hold, ``scan_out``                 -5.9 to -2.0    -2.4 to +0.7
-clock insertion                    -5.4 to -1.5    -2.0 to +1.2
+setup, inputs                      -1.8 to +3.5    -0.6 to +2.9
+setup, outputs                     +1.8 to +6.0    -0.6 to +2.6
+hold, inputs                       -3.8 to +2.2    -3.3 to +0.4
+hold, ``m_axis_*``                 -3.6 to -2.3    -0.7 to +0.3
+hold, ``ring_out_*``               -5.6 to -5.5    -2.6 to -2.5
+hold, ``scan_out``                 -5.6 to -2.2    -2.6 to +0.4
+clock insertion                    -5.5 to -1.7    -2.4 to +0.8
 =================================  ==============  ==============
 
 Figures are in ps, grouped from the comparison's tables in the build folder. In the
@@ -417,31 +439,34 @@ Hold with the block timed flat
 
 The top should time hold at the block's ports, and any port path within 40 ps of
 its limit, flat through the netlist and SPEF, since 40 ps covers the largest
-difference recorded above (39.2 ps). Inside the block, hold passes with 6.0 ps to
-spare at FF, 13.4 ps at TT and 20.3 ps at SS in both modes (run
-``2026-12-22-eighth-signoff``; release 1.0 has 1.1, 10.9 and 18.1 ps). The flow
-repairs hold 10 ps above the SDC before routing, and routing takes all of that
-back and more. The ECO then gives the paths under 8 ps at FF slower twins and
-hold buffers (85 twins and 3 buffers), and its own detailed route moves the port
-registers' capture clock 1.8 ps later, so 6.0 ps is what the routed result keeps.
-A block timed flat reads hold inside it 4 to 6 ps worse than alone, by the figure
-in ``signoff help closing``; this database was not timed flat. A top that times
-the block flat must therefore add less than 6.0 ps of pessimism to the block's own
-hold checks at FF (1.1 ps with release 1.0),
-whether through a hold uncertainty above the block's 8 ps, derates beyond its 5%
-(10% on the register files) or a slower edge at ``core_clk``, or it will report
-hold misses inside the block that only a new block run can repair.
+difference recorded above (39.2 ps). Inside the block, hold passes with 7.5 ps to
+spare at FF, 13.7 ps at TT and 24.0 ps at SS in both modes (run
+``2026-12-24-twelfth-signoff``). Release 1.1 has 6.0, 13.4 and 20.3 ps, and
+release 1.0 1.1, 10.9 and 18.1 ps. The flow repairs hold 10 ps above the SDC
+before routing, and routing takes all of that back and more. The ECO then gives
+the paths under 8 ps at FF slower twins and hold buffers (103 twins and 9 buffers
+in the twelfth run, 85 and 3 in the eighth). Repair aimed at +8.0 ps, and after
+the ECO's own detailed route the twelfth run keeps 7.5 ps. In the eighth run that
+route moved the port registers' capture clock 1.8 ps later and left 6.0 ps. A
+block timed flat reads hold inside it 4 to 6 ps worse than alone, by the figure in
+``signoff help closing``. Neither the eighth nor the twelfth run's database was
+timed flat. A top that times the block flat must therefore add less than 7.5 ps of
+pessimism to the block's own hold checks at FF (6.0 ps with release 1.1, 1.1 ps
+with release 1.0), whether through a hold uncertainty above the block's 8 ps,
+derates beyond its 5% (10% on the register files) or a slower edge at
+``core_clk``, or it will report hold misses inside the block that only a new block
+run can repair.
 
 Power
 -----
 
-On the testbench's sustained workload, at TT, run ``2026-12-21-sixth-signoff``
-reads 48.3 mW for one copy, of which 19.1 mW is the register files at the
+On the testbench's sustained workload, at TT, run ``2026-12-24-twelfth-signoff``
+reads 48.4 mW for one copy, of which 19.1 mW is the register files at the
 specification's figures (2.5 mW for each 128x64 and 1.5 mW for each 64x64) and
-29.2 mW the standard cells, 9.8 mW of it in the clock. The register files' share is thus the specification's
-figure rather than a measurement, and the kit's own register-file power is a
-placeholder that sign-off leaves out. Twelve copies on that workload draw about
-580 mW.
+29.3 mW the standard cells, 10.0 mW of it in the clock (48.2 mW in the eighth
+run). The register files' share is thus the specification's figure rather than a
+measurement, and the kit's own register-file power is a placeholder that sign-off
+leaves out. Twelve copies on that workload draw about 580 mW.
 
 Twelve copies
 -------------
@@ -472,12 +497,13 @@ which can change how many of them it gets (see Supplies).
 
 One ``core_clk`` tree at the top feeds all twelve copies. The top must deliver the
 edge at each copy's pin ahead of its own registers that exchange stream data with
-that copy, by the copy's mean register arrival (421.9 ps at SS, 263.1 ps at
-FF), because the 380 ps and 420 ps budgets are counted from that arrival. A tool
-that balances the pin to the Liberty view's ``max_clock_tree_path`` (451.1 ps at
-SS) or ``min_clock_tree_path`` (370.8 ps) will place it wrong by 29 or 51 ps. The
-copies exchange no data on ``core_clk``, so they need no balancing against one
-another unless the top chains their scan chains.
+that copy, by the copy's mean register arrival (405.6 ps at SS, 252.4 ps at FF,
+run ``2026-12-24-twelfth-signoff``), because the 380 ps and 420 ps budgets are
+counted from that arrival. A tool that balances the pin to the Liberty view's
+``max_clock_tree_path`` (467.6 ps at SS) or ``min_clock_tree_path`` (356.8 ps)
+will place it wrong by 62 or 49 ps. The copies exchange no data on ``core_clk``,
+so they need no balancing against one another unless the top chains their scan
+chains.
 
 The ring links neighbouring copies on ``ring_clk``. Its two 4 ns budgets add up to
 the 8 ns period, but in the SS view of run ``2026-12-21-sixth-signoff`` a ring
@@ -487,8 +513,9 @@ and skew. Hold is the limit. In the early FF view, which the top reads for hold,
 ring output changes at least 101 ps after its pin and a ring input needs at most
 17.7 ps of hold. With the 8 ps hold uncertainty, the receiving copy's ``ring_clk``
 pin may therefore lag the sending copy's by about 75 ps, plus the wire delay
-between them. The early FF view reads the ring outputs' hold 2.3 to 2.5 ps below
-the netlist's, so nothing is taken off for optimism.
+between them. In run ``2026-12-24-twelfth-signoff`` the early FF view reads the
+ring outputs' hold 2.5 to 2.6 ps below the netlist's, so nothing is taken off for
+optimism.
 
 Each copy has its own nine chains on 19 scan pins (``scan_en``, ``scan_in[8:0]``
 and ``scan_out[8:0]``), 108 chains and 228 pins for the twelve. ``scan_en`` is

@@ -801,7 +801,10 @@ A clock gate whose registers come early gets buffers in series at its clock pin.
 The ten register files are taken off before the tree is built and each gets a
 buffer of its own on the register tree afterwards. The port registers of
 ``core_clk`` are regrouped, at most 16 nearby registers of one edge to a buffer
-placed beside them. The port groups and the register files' buffers are then
+placed beside them. They are every register behind a port that either mode times
+against the clock: those of ``s_axis_*`` and ``m_axis_*``, and the first and last
+flop of each ``core_clk`` scan chain, which take ``scan_in`` and drive
+``scan_out`` (311 registers). The port groups and the register files' buffers are then
 trimmed to within 10 ps of the registers' mean latency at SS and FF. The port
 budgets count from that mean, and the register files need 50 ps of hold at their
 inputs, so neither may sit far from it.

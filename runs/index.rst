@@ -69,6 +69,10 @@ release-1.1                  eb2cbf6      routed        +6.8      0         +6.0
 2026-12-23-eleventh-signoff  7772a43      clock tree    +10.0     0         +8.8       n/a       n/a  n/a         134,846  n/a
 2026-12-23-eleventh-signoff  7772a43      global route  +10.0     0         +8.7       0         n/a  n/a         135,216  n/a
 2026-12-23-eleventh-signoff  9c302dc      routed        +8.9      0         +6.9       0         0    18,554      135,227  0.7
+2026-12-24-twelfth-signoff   c64b957      placement     -3.3      -0.039    -19.8      n/a       n/a  20,372      127,985  0.2
+2026-12-24-twelfth-signoff   c64b957      clock tree    +10.8     0         +8.3       n/a       n/a  n/a         135,023  n/a
+2026-12-24-twelfth-signoff   c64b957      global route  +10.6     0         +8.3       0         n/a  n/a         135,461  n/a
+2026-12-24-twelfth-signoff   7329987      routed        +4.7      0         +7.5       0         0    18,582      135,462  0.7
 ===========================  ===========  ============  ========  ========  =========  ========  ===  ==========  =======  ======
 
 The eighth run's routed row has sign-off's figures, from ``signoff run --record``
@@ -161,3 +165,7 @@ The eleventh run's clock-tree and global-route cells are counted in each stage's
 database without taps, which may differ from how earlier rows were counted. Its
 routed row is sign-off's, which failed on the port skew of one scan chain's last
 flop.
+
+The twelfth run's stage rows are counted as the eleventh's. Its routed row is
+sign-off's, from ``make signoff`` at ``7329987`` on the database built at
+``c64b957``.

@@ -20,6 +20,30 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
 
 puts "database: $::env(TREE_ODB)"
 report_port_registers core_clk $::core_port_inputs $::core_port_outputs
+
+# Spread of the port registers about the mean at each corner: those that func times
+# (the scan inputs' first flops left out) and those of both modes
+proc report_port_spread {clock inputs outputs label} {
+    set latencies [register_latencies $clock]
+    set names [port_registers $inputs $outputs]
+    dict for {corner mean} [dict get $latencies mean] {
+        set offsets {}
+        foreach name $names {
+            if {[dict exists $latencies $name $corner]} {
+                lappend offsets [expr {[dict get $latencies $name $corner] - $mean}]
+            }
+        }
+        if {![llength $offsets]} {
+            error "tree figures: no port register of $clock has a latency at $corner"
+        }
+        set offsets [lsort -real $offsets]
+        puts [format "port spread of %s, %s, at %s: %d registers from %+.1f to %+.1f ps of the mean %.1f ps" \
+            $clock $label $corner [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $mean]
+    }
+}
+set func_inputs [lsearch -all -inline -not -glob $::core_port_inputs scan_in*]
+report_port_spread core_clk $func_inputs $::core_port_outputs func
+report_port_spread core_clk $::core_port_inputs $::core_port_outputs "func and shift"
 report_hold_buffers
 # Hold buffers by what they feed
 # A buffer is counted by the pins that its chain of hold buffers ends on: scan inputs,
