@@ -252,7 +252,8 @@ view-figures:
 	python3 scripts/view_figures.py views
 
 # Port-register spread by corner, hold buffers and their power at TT in one database
-# (TREE_ODB), with extracted parasitics when TREE_SPEF names them. HOLD_VCD with
+# (TREE_ODB), with extracted parasitics when TREE_SPEF names them. TREE_CORNER=TT in
+# the environment gives the spread at TT in place of SS and FF. HOLD_VCD with
 # HOLD_VCD_SCOPE gives the power the workload's activity.
 TREE_ODB ?= $(BUILD_DIR)/cts.odb
 TREE_SPEF ?=

@@ -93,15 +93,17 @@ corner:
 Corner  Mean arrival        303 registers in ``func``       Furthest, sign-off
 ======  ==================  ==============================  =====================
 SS      405.6 ps            -17.4 to +32.6 ps of the mean   32.6 ps (limit 47.05)
-TT      307.5 ps            not measured                    29.3 ps
+TT      307.5 ps            -14.0 to +29.3 ps of the mean   29.3 ps
 FF      252.4 ps            -12.5 to +26.9 ps of the mean   26.9 ps
 ======  ==================  ==============================  =====================
 
-The spread at SS and FF is from ``make tree-figures`` on the final database, with
-its SPEF. It counts all 311, and the eight first flops of the chains, which only
-``shift`` counts, leave the spread at SS unchanged and widen it at FF to -12.6 ps.
-The flow has no TT view, so the TT spread was not measured. Sign-off reads the
-same means at SS and FF, and gives the furthest register at each corner. In
+The spread is from ``make tree-figures`` on the final database, with its SPEF, at
+SS and FF, and from the same target with ``TREE_CORNER=TT``, which reads the
+kit's typical cell views, at TT. It also counts all 311, and the eight first flops
+of the chains, which only ``shift`` counts, widen the early end by 0.1 ps at TT and
+FF and leave SS unchanged. Sign-off reads the same means and the same furthest
+register at each corner, and the TT session's worst setup and hold (+244.76 and
++13.65 ps) equal sign-off's at TT. In
 ``shift``, with 311 registers, the furthest figures are the same against a limit of
 250 ps. The ``ring_clk`` port registers (80 in ``func``, 81 in ``shift``) lie within
 1.0 ps of their mean.
@@ -198,12 +200,20 @@ stages. The worst hold paths end on the output registers of ``m_axis_eq_tdata``.
    :alt: Routed layout of the twelfth sign-off run
    :width: 480
 
+ECO-slack probe
+---------------
+
+``tests/eco_slack/run.sh`` ran on this database after sign-off. After the ECO's
+hold swaps, where ``report_worst_slack`` read -1,033.22 ps, a path report in the
+same session found +4.67 ps at worst in ``core_clk``, and so did the same query
+with the parasitics read anew.
+
 Not run
 -------
 
 This database was not built again by one ``make signoff`` from an empty build
 folder, and ``signoff run --release`` was not run on it. Flat timing of a top on
-it and the ECO-slack probe were not run. An earlier run's ECO route stopped on a pin
+it was not run. An earlier run's ECO route stopped on a pin
 without access, ``u_fp.fp_s1_im_rows[1][10]/SE``, and the ECO stage takes the wires
 off that pin's net before every route. Whether this layout needs that was not
 tried. The link of chain 7 that lost its stage in the zero-delay

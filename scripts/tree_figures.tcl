@@ -4,14 +4,38 @@ source $flow_dir/arklow_mdet/setup.tcl
 foreach lib {views geometry clocks} {
     source $flow_dir/lib/$lib.tcl
 }
-open_stage $::env(TREE_ODB)
+# TREE_CORNER = TT reads the typical cell views alone, which the flow never loads: the
+# typical files are taken by name, and the register files have a typical view alone,
+# which is already in the list. Otherwise SS and FF are read, as in the flow.
+set tree_corners {slow fast}
+if {[info exists ::env(TREE_CORNER)] && $::env(TREE_CORNER) ne ""} {
+    if {$::env(TREE_CORNER) ne "TT"} {
+        error "tree figures: TREE_CORNER must be TT or empty, not $::env(TREE_CORNER)"
+    }
+    set tree_corners {typical}
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners typical
+    foreach lib $libs(SS) {
+        set typical [string map {_SS_ _TT_} $lib]
+        if {![file exists $typical]} {
+            error "tree figures: no typical view $typical"
+        }
+        read_liberty -corner typical $typical
+    }
+    read_db $::env(TREE_ODB)
+    set_thread_count $::env(THREADS)
+    set_dont_use $dont_use_cells
+} else {
+    open_stage $::env(TREE_ODB)
+}
 set_parasitic_model
 
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/constraints/func.sdc
 if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
-    read_spef -corner slow $::env(TREE_SPEF)
-    read_spef -corner fast $::env(TREE_SPEF)
+    foreach corner $tree_corners {
+        read_spef -corner $corner $::env(TREE_SPEF)
+    }
     puts "parasitics: $::env(TREE_SPEF)"
 } else {
     estimate_parasitics -placement

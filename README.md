@@ -42,8 +42,8 @@ signoff` fails when an own check or sign-off fails. No script or patch of an
 earlier ECO or metal change stands outside the flow: the ECO is a stage of the
 flow, run in every build.
 
-CI (`.ci/run`) passed from a clean clone with an empty HOME on `1a38a7d` in 12
-minutes. It has not run on the twelfth run's commits.
+CI (`.ci/run`) passed from a clean clone with an empty HOME on `245ed11`, which
+lands the twelfth run, in 14 minutes.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ workload` (`runs/2026-12-21-lanes-at-plan.rst`).
 |---|---|---|
 | Clock | 941 ps at SS, 0.63 V, 100 C | setup +4.7 ps at SS, +244.8 at TT, +339.5 at FF in `func`; +423.6 ps in `shift` (1.1: +6.8 at SS) |
 | Hold | met at SS, TT and FF in both modes | +7.5 ps at FF, +13.7 at TT, +24.0 at SS (1.1: +6.0, +13.4, +20.3) |
-| Port registers | within 47.05 ps of the mean clock arrival | 32.6 ps at SS, 29.3 at TT, 26.9 at FF, at `m_axis_eq_tdata[8]`; the 303 of `func` lie from -17.4 to +32.6 ps of the mean at SS (1.1: 21.6, 18.3, 17.4) |
+| Port registers | within 47.05 ps of the mean clock arrival | 32.6 ps at SS, 29.3 at TT, 26.9 at FF, at `m_axis_eq_tdata[8]`; the 303 of `func` lie from -17.4 to +32.6 ps of the mean at SS, -14.0 to +29.3 at TT and -12.5 to +26.9 at FF (1.1: 21.6, 18.3, 17.4) |
 | Throughput | 64/`LANES` cycles a subcarrier | 32 cycles at `LANES` = 2 (33.2 M subcarriers a second); 16 at 4 |
 | Anchor latency | at most 640 cycles at plan | 250 cycles at 2 and at 4 lanes |
 | Output latency | fixed, at most 928 cycles at plan | 1,792 cycles at 2 lanes, 896 at 4, every beat at its offset |
@@ -112,12 +112,11 @@ workload` (`runs/2026-12-21-lanes-at-plan.rst`).
   read 829 to 913 ps at placement in six builds of the same chain and 840 to 850 ps
   after routing, so a build can put it near the top of the window.
 * The ECO's own log reads a worst setup slack near -1,000 ps after its hold swaps
-  (-1,033.22 ps in the twelfth run). `tests/eco_slack/run.sh`, run on the eighth
-  run's database, showed that a full path report in the same session finds the
-  slack that sign-off reads in every path group, and so does the same query once
-  the parasitics are read again: the figure is `report_worst_slack`'s kept value
-  after `swapMaster`, not a path. No edit reads it. The probe was not run on a
-  later database.
+  (-1,033.22 ps in the twelfth run). `tests/eco_slack/run.sh` on the twelfth run's
+  database found, in the same session, a worst `core_clk` path of +4.67 ps, and
+  +4.67 ps again once the parasitics were read anew, as on the eighth run's: the
+  figure is `report_worst_slack`'s kept value after `swapMaster`, not a path. No
+  edit reads it.
 * The Liberty views fold each port's internal path into one figure that no derate
   at the top reaches, so with the block's 5% derates the inputs' setup and hold
   read up to 39 ps optimistic. `doc/integration.rst` tells the top to time port
