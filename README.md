@@ -43,7 +43,8 @@ earlier ECO or metal change stands outside the flow: the ECO is a stage of the
 flow, run in every build.
 
 CI (`.ci/run`) passed from a clean clone with an empty HOME on `245ed11`, which
-lands the twelfth run, in 14 minutes.
+lands the twelfth run, in 14 minutes, and on `b0daaec`, which adds the spread at
+TT, in 12 minutes.
 
 ## Targets and results
 
